@@ -1,0 +1,464 @@
+Hinojosa-VRS specification
+==========================
+
+Hinojosa-VRS is the ray-marching volume sampler of one render cluster. Ray
+descriptors arrive from the ray scheduler on the north edge, march through a
+resident brick of voxel features, and leave as interpolated samples for the
+MLP engine on the south edge. The block is flat, in ASAP7, and closes at
+1.0 GHz at SS (0.63 V, 100 C) with 5% OCV. It holds about 50,000 placed
+standard cells (estimate) and ten SRAM macros. The ports, link formats,
+registers and resets are in the interface note; this document gives the
+units, the arithmetic, the pipeline, the clocks and the floorplan. The
+Python reference model in ``model/`` follows this document bit for bit.
+
+Data flow
+---------
+
+A descriptor enters the ray receiver, waits in the ray queue, and is set up
+(reciprocals and first boundary steps) on its way into a free lane. Each of
+the ``LANES`` lanes runs a 3D DDA over the coarse occupancy grid. A lane in
+an empty coarse cell moves on by one cell a cycle. A lane in an occupied
+cell asks the gather for each integer step inside the cell. The gather
+grants one lane a cycle, computes the sample position, reads the eight
+corners from eight banks and interpolates. The result leaves on the sample
+link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Clock
+   * - ray receiver
+     - input register, framing, batch parity, batch-end decode, ``ray_ready``
+     - clk
+   * - ray queue
+     - two ``fakeregfile_128x64`` (128 entries of 128 bits), pointers
+     - clk
+   * - batch FIFO
+     - eight batch records (tag, flags, ray count)
+     - clk
+   * - batch control
+     - pairs ray batches with bricks, launches rays, closes batches
+     - clk
+   * - ray setup
+     - reciprocal of each direction component, start cell, first boundary steps
+     - clk
+   * - lanes and compaction
+     - ``LANES`` DDA lanes, stable packing to low lanes, one refill a cycle
+     - clk
+   * - occupancy
+     - 256-bit bitmap in flops
+     - clk
+   * - gather
+     - lane arbiter, terminator queue, G0 register, position, bank addresses
+     - clk
+   * - brick store
+     - eight ``fakeram7_256x32`` banks in two groups, brick receiver, skid buffer, loader
+     - clk
+   * - interpolator
+     - 28 lerps (7 per channel), saturation to INT8
+     - clk
+   * - sample sender
+     - output FIFO, sample framing, batch-end word, batch parity, four-word rule
+     - clk
+   * - fabric port
+     - AHB-Lite slave, fabric registers, interrupt
+     - hclk
+   * - core registers
+     - control, status, sticky errors, tags, counters and snapshots
+     - clk
+   * - crossings
+     - register request and answer handshake, status synchronizers
+     - both
+
+The lane count is the parameter ``LANES`` of ``vrs_sampler``. It is planned
+at 8 and accepted from 6 to 12. It is set from the cell count of the first
+synthesis, and the throughput must hold at the chosen count.
+
+Ray setup
+---------
+
+All values are integers; ``>>`` is an arithmetic shift and ``&`` a bitwise
+AND. Per axis a (x, y, z), with origin ``o`` (Q4.12) and direction ``d``
+(signed Q3.12) taken from the descriptor:
+
+- start position ``p0 = o + k0 * d`` (signed, exact)
+- start cell ``c = p0 >> 13``; a coarse cell is 2 voxels, 8192 in Q.12
+- step direction ``s = +1`` when ``d > 0``, ``-1`` when ``d < 0``, 0 when
+  ``d = 0``
+- ``TMAX = 2^21 - 1``; step times are unsigned Q13.8 steps, saturated to TMAX
+- ``tdelta = TMAX`` when ``d = 0``, else ``min(floor(2^21 / |d|), TMAX)``
+  (the steps that cross one coarse cell)
+- ``r = p0 & 8191``; ``dist = 8192 - r`` when ``d > 0``, ``r + 1`` when
+  ``d < 0``
+- ``tmax = TMAX`` when ``d = 0``, else
+  ``min(k0 * 256 + ((dist * tdelta) >> 13), TMAX)``
+
+A ray with ``k0 > k1``, or whose start cell lies outside the grid
+(cx or cy outside 0 to 7, cz outside 0 to 3), takes no lane cycle for
+sampling: it ends at once and is closed with no sample. The reciprocal is
+computed by a pipelined restoring divider in the ray setup, so the lanes
+never divide.
+
+DDA
+---
+
+A lane holds the cell ``c``, ``tmax``, ``tdelta`` and ``s`` of each axis, the
+current step ``k`` (14 bits, starts at ``k0``), the last step ``k1``, and the
+origin, direction and ray ID for the gather. In each cycle:
+
+1. The ray ends when ``k > k1`` or the cell lies outside the grid.
+2. The exit axis m is the axis with the smallest ``tmax``; on a tie x goes
+   before y, and y before z. Let ``tm = tmax[m]``.
+3. The step lies in the cell when ``k * 256 < tm``.
+4. When the cell is occupied and the step lies in it, the lane requests a
+   sample of step k. When granted, ``k`` becomes ``k + 1``, and if
+   ``(k + 1) * 256 >= tm`` the lane also crosses (below) in the same cycle.
+   When not granted, nothing changes.
+5. Otherwise the lane crosses: ``c[m] += s[m]``,
+   ``tmax[m] = min(tm + tdelta[m], TMAX)``, and
+   ``k = max(k, (tm + 255) >> 8)``.
+
+The sample set of a ray is exactly the steps granted in step 4. The samples
+of one ray are issued in increasing step order.
+
+Sample arithmetic
+-----------------
+
+Position at step k, per axis: ``p = o + k * d`` (signed, exact), saturated to
+``0 .. 65535`` for x and y and ``0 .. 32767`` for z. The integer corner is
+``i = p >> 12`` and the weight ``w = (p >> 4) & 255``. On an axis whose lower
+corner is the last voxel (x or y = 15, z = 7) the weight is forced to 0, so
+the result is the edge voxel exactly.
+
+Near a coarse boundary the position can lie in the neighbouring coarse cell
+of the one that the DDA sampled. The DDA decides which steps are sampled and
+the position decides the corners and weights. This is intended.
+
+The brick is 16 x 16 x 8 voxels. Bank ``b = x[0] + 2 y[0] + 4 z[0]`` holds the
+voxels of one parity class at address ``x[3:1] + 8 y[3:1] + 64 z[2:1]``. The
+eight corners ``(i_x + a, i_y + b, i_z + c)``, a, b, c in {0, 1}, therefore fall
+in eight different banks. Where an upper corner lies outside the brick its
+bank is read at the wrapped address and the value is not used, since its
+weight is 0.
+
+For each channel, with v(a, b, c) the signed INT8 corner values and
+``lerp(u, v, w) = u + ((w * (v - u) + 128) >> 8)``:
+
+- four x-lerps: ``e(b, c) = lerp(v(0, b, c), v(1, b, c), w_x)``
+- two y-lerps: ``f(c) = lerp(e(0, c), e(1, c), w_y)``
+- one z-lerp: ``g = lerp(f(0), f(1), w_z)``
+- the feature is ``g`` saturated to -128 .. 127.
+
+Each lerp of two INT8 values with ``w <= 255`` stays within INT8, so every
+intermediate value is held in 8 bits.
+
+Gather pipeline
+---------------
+
+Stage numbers count cycles after the grant is registered (issue).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - grant cycle
+     - arbiter picks the lowest requesting lane; its fields are muxed from its
+       state before the update
+   * - G0
+     - granted fields registered (origin, direction, step, ray ID), with a
+       ray-end entry from the terminator queue
+   * - G1
+     - position per axis: integer and 8-bit weight
+   * - G2
+     - eight bank addresses and the corner swap selects, registered beside
+       each bank group
+   * - G3
+     - SRAM read (218 ps access)
+   * - G4
+     - read data registered beside its bank group
+   * - G5
+     - corner swap in x and y, two x-lerps per channel in each group
+   * - G6
+     - one y-lerp per channel in each group
+   * - G7
+     - z-lerp per channel at the centre, after the swap in z
+   * - G8
+     - saturation, sample word
+   * - G9
+     - output register, ``smp_valid``
+
+A sample reaches the south port 10 cycles after issue when the output FIFO
+is empty, since the FIFO is bypassed then. The latency limit is 12 cycles
+from issue for every sample issued while the MLP engine keeps
+``smp_ready`` high until the sample has left.
+
+Issue rule. A grant, or a ray-end entry alone, is loaded into G0 only when
+every word in G0 to G9 would still find room in the output FIFO if the link
+held from now on, and the FIFO holds at most one word. The second condition
+keeps the latency limit after a hold ends.
+
+Ray ends. A lane whose ray ends keeps the ray until the terminator queue
+accepts its ID, one lane a cycle, lowest lane first. Only then is the lane
+freed. Every load of G0 takes the oldest terminator queue entry with it, so
+the ray-end bit rides on a sample word. When no lane is granted and the
+terminator queue holds an entry, G0 is loaded with the ray end alone. A ray
+end enters G0 after the last grant of its ray, so it leaves after the ray's
+last sample.
+
+Compaction. Live lanes are kept packed in the low lanes in age order. When
+lanes are freed, the lanes above move down, and the highest free lane takes
+the ray waiting in the setup output register, one a cycle. The flags that
+free a lane are registered one cycle ahead, so only the compaction muxes and
+their wires sit in the lane loop.
+
+Batch control
+-------------
+
+The batch control keeps the pairing rules of the interface note (Batch
+order). Its states are: wait for a brick, marching, draining, closing.
+
+- A new batch starts when ``CTRL.enable`` is 1 (the value taken at the start
+  of the batch), a brick is resident and either a descriptor or a batch
+  record is waiting.
+- While marching, descriptors are launched into the ray setup until the
+  batch's record has arrived and its ray count has been launched.
+- Draining waits until every lane is free, the terminator queue and G0 to G9
+  are empty.
+- Closing hands the batch-end word (ray tag, flags of the ray batch and of
+  the brick, parity) to the sample sender, and frees the brick when it has
+  left. The tag check runs here, when ``CTRL.tag_check`` was 1 at batch start.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - ray queue
+     - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.60
+     - descriptor bits 63:0 and 127:64; ``rclk`` and ``wclk`` on ``clk``
+   * - brick banks
+     - ``fakeram7_256x32``
+     - 8
+     - 8.36 x 42.00
+     - one parity class each, banks 0 to 3 in group W, 4 to 7 in group E
+
+Both macros have one typical Liberty view and pins on M4 along one edge. We
+derate them by 10% and mark every figure that rests on them as an estimate.
+Each macro sits behind an RTL wrapper (``vrs_regfile``, ``vrs_ram_bank``)
+with our own simulation model of the macro, because the kit's models have
+the wrong ports or an OR-ing write. The register files' write mask is tied
+high. The macro clocks are gated inside the macro by its enables.
+
+Clocks, resets and test
+-----------------------
+
+- ``clk`` drives every core register and all ten macros. ``hclk`` drives
+  the AHB slave and the fabric registers. The two meet only in the
+  crossings, through two-flop synchronizers behind the ``vrs_sync2``
+  wrapper.
+- Register request and answer use a toggle handshake: the request toggle
+  and the answer toggle each cross through ``vrs_sync2``, and the address,
+  write data and read data are held stable while their toggle is in flight
+  (qualified crossings).
+- ``irq`` takes the core's masked error level through ``vrs_sync2``; the
+  batch-done event crosses as a toggle.
+- Resets pass through ``vrs_reset_sync`` (two flops, both edges) and are used
+  synchronously. In scan mode the synchronizer is bypassed.
+- Full scan with mux-D flops (ASAP7 ``SDFH*``), inserted after the
+  floorplan and stitched by location after global placement. Chains 0 to 14
+  on ``clk``, chain 15 on ``hclk``, at most 600 flops each. Synchronizer
+  flops are named ``sync_q`` and stay out of the chains.
+- Clock gates are ``ICGx*_ASAP7_75t_L`` behind the ``vrs_clock_gate``
+  wrapper, with the test enable on ``scan_en``. Register groups of 16 or
+  more flops with a shared load enable are gated.
+
+Unit interfaces
+---------------
+
+Every core module takes ``clk`` and ``rst_n`` (the synchronized core
+reset, active low, used synchronously); the fabric modules take ``hclk`` and
+``hresetn`` in the same way. Modules with clock gates also take ``scan_en``.
+
+.. list-table:: ``vrs_march`` (setup, lanes, compaction, occupancy, arbiter, terminator queue, G0)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - ``launch_valid``, ``launch_desc[127:0]``
+     - in
+     - a descriptor of the current batch is offered
+   * - ``launch_take``
+     - out
+     - the descriptor is taken into the ray setup this cycle
+   * - ``occ_we[1:0]``, ``occ_wdata[127:0]``
+     - in
+     - write bitmap half 0 (bits 127:0) or 1 (bits 255:128)
+   * - ``issue_allow``
+     - in
+     - G0 may be loaded this cycle
+   * - ``g0_sample``, ``g0_end``
+     - out
+     - G0 holds a sample, a ray end, or both
+   * - ``g0_origin[47:0]``, ``g0_dir[47:0]``, ``g0_step[11:0]``, ``g0_ray[7:0]``
+     - out
+     - sample fields
+   * - ``g0_end_ray[7:0]``
+     - out
+     - ID of the ray that ends
+   * - ``march_idle``
+     - out
+     - ray setup, lanes, terminator queue and G0 are empty
+   * - ``stat_busy``, ``stat_active``, ``stat_live[3:0]``
+     - out
+     - counter events of this cycle
+
+.. list-table:: ``vrs_sample_path`` (G1 to G9, banks, interpolator, sample sender)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - G0 fields of ``vrs_march``
+     - in
+     - as above
+   * - ``issue_allow``
+     - out
+     - as above
+   * - ``bank_we``, ``bank_zpar``, ``bank_addr[7:0]``, ``bank_wdata[127:0]``
+     - in
+     - write one voxel word into the four banks of z parity ``bank_zpar``
+   * - ``bend_req``, ``bend_word[16:0]``
+     - in
+     - send a batch-end word with this tag and flags (parity added here);
+       held until ``bend_done``
+   * - ``bend_done``
+     - out
+     - the batch-end word has left
+   * - ``path_idle``
+     - out
+     - G1 to G9 and the output FIFO are empty
+   * - ``smp_*``
+     - port
+     - sample link
+
+.. list-table:: ``vrs_brick_rx`` (brick receiver, skid buffer, loader)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - ``brick_*``
+     - port
+     - brick link
+   * - ``brick_free``
+     - in
+     - the resident brick's batch has closed; load the next one
+   * - ``brick_resident``, ``brick_loading``
+     - out
+     - state of the brick store
+   * - ``bank_*``, ``occ_*``
+     - out
+     - writes, as above
+   * - ``brick_tag[7:0]``, ``brick_flags[6:0]``
+     - out
+     - tag of the resident brick and the flags it raised
+   * - ``brick_err[6:0]``
+     - out
+     - one-cycle pulses of error flags raised by the brick link
+
+.. list-table:: ``vrs_ray_rx``, ``vrs_ray_queue``, ``vrs_batch_fifo``, ``vrs_batch_ctrl``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - ``ray_*``
+     - port
+     - ray link, in ``vrs_ray_rx``
+   * - ``launch_*``
+     - out
+     - towards ``vrs_march``
+   * - ``march_idle``, ``path_idle``, ``brick_*``, ``bend_*``
+     - in, out
+     - as above
+   * - ``ctrl_enable``, ``ctrl_tag_check``
+     - in
+     - from the core registers
+   * - ``err_set[6:0]``, ``batch_done``, ``done_ray_tag[7:0]``, ``done_brick_tag[7:0]``
+     - out
+     - events for the core registers
+
+Timing budgets
+--------------
+
+- Core clock 1.0 ns at SS with 30 ps setup and 8 ps hold uncertainty, 5%
+  derate early and late on cells and nets, 10% on the macros. Hold is also
+  met at FF.
+- Lane loop: the compaction mux (three levels at 8 lanes, four above) and
+  its wires, then the DDA step (a 21-bit compare, select and add). The lanes
+  sit together at the centre, so the network's wires stay under about 60 um.
+- Occupancy: each lane reads the bits of its three candidate next cells in
+  the same cycle and selects one with the DDA's choice.
+- SRAM read: 218 ps access plus 10%, then at most about 30 um of wire to a
+  register beside the bank group.
+- Ports: every boundary register sits near its pin. Budgets count from the
+  mean clock arrival at the registers. With 400 ps outside on inputs and 450
+  ps on outputs, about 500 ps remain inside the block, of which the port
+  register's offset from the mean takes at most 30 ps.
+- Macro inputs need 50 ps of hold. We launch them from RVT flops and keep
+  room for hold buffers in the pin channels.
+- Crossings: ``set_max_delay`` of one core period (1.0 ns) with
+  ``-ignore_clock_latency``, and hold false paths.
+
+Floorplan
+---------
+
+The core is sized from the placed cell area and the macro area at 48%
+utilization, with an aspect ratio of 4:1 and the long axis east-west. The
+ten macros stand in one row along the north edge with their pin edges facing
+shared channels, in mirrored pairs (R0 and MY). The centre, without macros,
+holds the lanes, the compaction network, the occupancy bitmap and the
+arbiter, with the brick pins above it and the sample pins below. The link
+pins sit over standard-cell area only.
+
+.. list-table:: First cut, west to east
+   :header-rows: 1
+
+   * - Region
+     - Content
+   * - west
+     - AHB-Lite slave, registers, crossings, reset synchronizers
+   * - bank group W
+     - banks 0 to 3 (z parity 0) on the north edge, their x and y lerps below
+   * - centre
+     - occupancy, lanes, compaction, arbiter, G0
+   * - bank group E
+     - banks 4 to 7 (z parity 1), as group W
+   * - east
+     - the two queue register files, ray receiver (ray pins east of the
+       register files), batch FIFO, ray setup
+
+G1, the z-lerp, the output FIFO, the sample sender and the brick skid buffer
+sit in the south band beside the centre. Each bank group reduces its four
+corners to one value per channel, so only 2 x 32 bits cross to the z-lerp.
+The region widths are set from each unit's area after the first synthesis.
+
+Power
+-----
+
+Rails on M1 and M2 follow the rows; straps on M5 and M6 cross the core and
+the macros' M4 stripes; M8 and M9 carry the block grid, and the supply pins
+are the M9 straps. Signals route on M1 to M7. Static drop must stay within
+3% of the supply on each rail, with 2 mW added for each SRAM macro.
