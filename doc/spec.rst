@@ -320,7 +320,7 @@ reset, active low, used synchronously); the fabric modules take ``hclk`` and
    * - ``march_idle``
      - out
      - ray setup, lanes, terminator queue and G0 are empty
-   * - ``stat_busy``, ``stat_active``, ``stat_live[3:0]``
+   * - ``stat_busy``, ``stat_active``, ``stat_live[3:0]``, ``stat_sample``
      - out
      - counter events of this cycle
 

@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. A
+second set of cases came from a later reading of the plan. Each finding that
+held is listed with its failing case, its severity, the fix now in the
+specification, and the testbench run or flow run that covers it. Testbench
+runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Ray B in lane 1 is granted at step 40 while lane 0 retires. The
+       grant was kept as a lane index, so G0 read ray C (moved into lane 1)
+       or step 41.
+     - high
+     - The granted lane's fields are muxed in the grant cycle from its state
+       before the update and registered into G0.
+     - every run checks each sample's ray ID and step against the model
+       (``workload``, ``edges``, ``stalls``)
+   * - R2
+     - A ray sampled only in coarse cell (0, 0, 0) crosses about 16 empty
+       cells before its lane knows that step 5 was its last, so marking
+       step 5 as the ray's last word would hold it past the 12-cycle limit.
+     - high
+     - Every ray is closed by a ray-end bit that follows its last sample.
+       The latency limit applies to samples only.
+     - latency assertion in the sample path in every run; ``edges`` (a ray
+       whose last occupied cell is followed by 17 empty cells)
+   * - R3
+     - A sample at x = 15.5 needs voxel 15 for both x corners, but the
+       upper corner x = 16 wraps to address 0 of the even bank.
+     - high
+     - On an axis whose lower corner is the last voxel the weight is 0, so
+       the lerp returns the edge voxel.
+     - ``edges`` (three high faces, their edges and the corner (15, 15, 7))
+   * - R4
+     - The DDA's crossing step comes from a reciprocal while the position
+       comes from origin + k * direction, so a sampled step can lie in the
+       empty neighbour, and a position past 16 wraps.
+     - medium
+     - The specification defines the sample set by the DDA's fixed-point
+       arithmetic and saturates the position to the brick.
+     - ``edges`` (exact and near-exact boundary steps, rays leaving on each
+       face)
+   * - R5
+     - A ray of batch 1 took a free lane while brick 0 was resident, and an
+       empty batch with a late brick compared its tag with the wrong brick,
+       so every later batch ran one brick behind.
+     - high
+     - No ray or empty-batch record of batch n is taken before brick n has
+       arrived; brick n + 1 loads only after the sample batch-end word of
+       batch n has left.
+     - ``batches`` (late brick, early brick, empty batch next to a late
+       brick, tag checked)
+   * - R6
+     - With the ray queue's level at 124 of 128, the ready register and the
+       input register let two words through ahead of the sender's four, so
+       130 words met 128 entries.
+     - high
+     - Each level leaves room for the word sent while ready is still high,
+       the input register and the four reaction words (ray queue 122, batch
+       FIFO 2, brick skid buffer 3).
+     - ``stalls`` (senders use the full allowance at every hold; no word
+       lost)
+   * - R7
+     - ``rst_n`` asserted while the AHB slave waits for the core hangs
+       ``hreadyout`` low or completes with OKAY.
+     - medium
+     - The data-phase state machine is reset by ``hresetn`` alone, and a
+       core reset seen at the start of or during a core-register access ends
+       it with the two-cycle ERROR response.
+     - ``reset_access`` (``rst_n`` in each ``hclk`` cycle of a read and a
+       write)
+   * - R8
+     - The sample batch-end word dropped the flags of the incoming ray and
+       brick batch-end words.
+     - low
+     - Two summary flags (``ray_upstream``, ``brick_upstream``) carry them.
+     - ``batches``
+   * - R9
+     - Part rejected. A 350 ps tree latency was added to the 450 ps output
+       budget, but the budgets count from the mean clock arrival, so the
+       latency cancels. The accepted part: the ray pins stood above the
+       register files, 34 um from their registers.
+     - medium
+     - Link pins sit over standard-cell area only.
+     - sign-off port budgets with the propagated tree; own clock tree report
+   * - R10
+     - Lane flops, occupancy lookups and compaction muxes fill 48% to 59%
+       of a 70 um centre at 8 lanes while the rest of the core sits near
+       20%.
+     - high at 12 lanes
+     - Region widths are set from each unit's area after the first
+       synthesis; G1, the z-lerp, the FIFOs and the brick skid buffer move
+       to the south band beside the centre.
+     - placement density map of the trial placement
+   * - R11
+     - Every macro input asks 50 ps of hold and an LVT flop gives about
+       35 ps at FF, so about 500 macro pins need hold buffers that the cell
+       estimate lacked.
+     - medium
+     - RVT launch flops, the register files' write mask tied, room in the
+       pin channels.
+     - hold at FF after the clock tree, with the count of hold buffers
+   * - R12
+     - The macros' Liberty gives about 2.7 mW per clock pin at 1 GHz, above
+       the 2 mW assumed.
+     - medium
+     - Macro clocks are gated by their enables; sign-off adds the 2 mW to
+       the Liberty power, and the drop figure is an estimate.
+     - sign-off power and static drop, macro power by instance
+   * - S1
+     - All-empty bitmap, 128 rays queued, ``smp_ready`` low for 200
+       cycles. Several lanes end in one cycle, the terminator queue fills,
+       and an ended lane that is refilled loses its ray end, so the batch
+       never closes.
+     - high
+     - An ended ray keeps its lane until the terminator queue has taken its
+       ID, one lane a cycle; the lane is freed only then.
+     - ``backpressure`` (empty bitmap, long hold)
+   * - S2
+     - A reset asserted asynchronously reaches the running AHB state
+       machine near an ``hclk`` edge, so some flops see it and others do
+       not, giving a false OKAY or a stuck bus.
+     - high
+     - Both edges of each reset pass two flops of the receiving clock
+       before any logic uses them; the minimum reset length counts them.
+     - ``reset_access``, ``reset_core``
+   * - S3
+     - After ``rst_n`` alone in the middle of batch 5, the scheduler sends
+       the rest of batch 5 while the brick cache sends brick 6, and every
+       later batch is paired off by one.
+     - high
+     - ``rst_n`` is the cluster reset: the senders restart from a batch's
+       first word and the MLP engine drops its open batch. The minimum
+       length covers the senders' four reaction words.
+     - ``reset_core``, ``reset_both``
+   * - S4
+     - Rays of about 4.8 samples each plus a separate terminator word on a
+       one-word-a-cycle link give 4.8 / 5.8 = 0.83 samples per busy cycle.
+     - high
+     - The ray end rides in spare bits of a sample word; a word with the
+       ray end alone goes out only when no sample is issued.
+     - ``workload`` (``FIGURE samples_per_cycle``)
