@@ -201,7 +201,7 @@ Ray link
 
 Every ray descriptor is a one-word packet (``eop`` = 1, ``eob`` = 0). A batch
 of rays is closed by a batch-end word. A batch may be empty. Ray IDs must be
-unique within a batch. A batch holds at most 65,535 rays.
+unique within a batch, so a batch holds at most 256 rays.
 
 .. list-table:: Ray descriptor
    :header-rows: 1
@@ -257,12 +257,20 @@ at one z:
 - in each voxel, channel c (0 to 3) is the signed INT8 at bits
   ``8c + 7 : 8c``
 
-``eop`` must be set on word 513 and on no other word of the packet. An
-``eop`` on an earlier word ends the packet there and sets the framing flag
-(voxels not sent keep their old values). A missing ``eop`` on word 513 sets
-the framing flag, and the words that follow, up to the batch-end word, are
-dropped. A batch-end word that arrives before word 1 also sets the framing
-flag; the occupancy words not received read as zero.
+``eop`` must be set on word 513 and on no other word of the packet. Framing
+errors set the framing flag and are handled as follows:
+
+- An ``eop`` on an earlier word ends the packet there. The words that follow
+  it, up to the batch-end word, are dropped.
+- A missing ``eop`` on word 513: the words that follow, up to the batch-end
+  word, are dropped.
+- A batch-end word that arrives before word 513 ends the brick. Occupancy
+  words not received read as zero, and voxels not sent keep their old
+  values.
+- A word with ``eob`` = 1 and ``eop`` = 0 is taken as a packet word.
+
+Dropped words still count in the brick's parity, which covers every word
+sent before the batch-end word.
 
 Sample link
 ~~~~~~~~~~~
