@@ -214,6 +214,42 @@ the ray waiting in the setup output register, one a cycle. The flags that
 free a lane are registered one cycle ahead, so only the compaction muxes and
 their wires sit in the lane loop.
 
+Throughput
+----------
+
+The block must deliver at least 0.9 samples per busy cycle on the sustained
+workload, where a busy cycle is one in which some lane holds a step to sample
+in an occupied cell. Under the issue rule a busy cycle issues a sample
+unless the sample link holds, and ray ends ride on sample words, so the
+figure falls below 1 only after holds of the sample link.
+
+The reference model's cycle estimate (``model/throughput.py``) on the
+workload case (12 batches of 256 rays over scenes at about 30% coarse
+occupancy, ``smp_ready`` always high):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Samples per busy cycle
+     - Lane occupancy
+     - Run length (cycles)
+   * - 6
+     - 1.000
+     - 0.980
+     - 17,119
+   * - 8
+     - 1.000
+     - 0.968
+     - 17,066
+   * - 12
+     - 1.000
+     - 0.946
+     - 17,064
+
+The estimate assumes an 8-cycle ray setup, a 4-entry terminator queue and a
+deep enough output FIFO. The testbench measures the figure on the RTL.
+
 Batch control
 -------------
 
