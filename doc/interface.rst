@@ -584,6 +584,13 @@ fabric registers complete as usual and core-register accesses end with
 ERROR. A reset of ``hresetn`` alone leaves the core marching; a
 core-register access in flight is dropped and its answer ignored.
 
+Because each reset passes two flops of its clock, the block sees a release
+two to three cycles after the port rises. The slave takes AHB transfers from
+the fourth ``hclk`` edge after ``hresetn`` rises; a transfer started earlier
+is ignored, so the fabric must not address the block in those three cycles.
+Core-register accesses end with ERROR until the core's release has crossed,
+up to three ``hclk`` cycles after ``rst_n`` rises.
+
 Scan
 ----
 
