@@ -152,7 +152,8 @@ For each channel, with v(a, b, c) the signed INT8 corner values and
 - the feature is ``g`` saturated to -128 .. 127.
 
 Each lerp of two INT8 values with ``w <= 255`` stays within INT8, so every
-intermediate value is held in 8 bits.
+intermediate value is held in 8 bits and the saturation never changes the
+result. The RTL has no saturation logic for that reason.
 
 Gather pipeline
 ---------------
@@ -171,9 +172,10 @@ Stage numbers count cycles after the grant is registered (issue).
      - granted fields registered (origin, direction, step, ray ID), with a
        ray-end entry from the terminator queue
    * - G1
-     - position per axis: integer and 8-bit weight
+     - origin + step * direction per axis, reduced to two carry-save vectors
    * - G2
-     - eight bank addresses and the corner swap selects, registered beside
+     - carry-propagate add, saturation, integer and 8-bit weight, face rule,
+       eight bank addresses and the corner swap selects, registered beside
        each bank group
    * - G3
      - SRAM read (218 ps access)
@@ -186,7 +188,7 @@ Stage numbers count cycles after the grant is registered (issue).
    * - G7
      - z-lerp per channel at the centre, after the swap in z
    * - G8
-     - saturation, sample word
+     - sample word
    * - G9
      - output register, ``smp_valid``
 
