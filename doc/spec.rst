@@ -210,11 +210,17 @@ terminator queue holds an entry, G0 is loaded with the ray end alone. A ray
 end enters G0 after the last grant of its ray, so it leaves after the ray's
 last sample.
 
-Compaction. Live lanes are kept packed in the low lanes in age order. When
-lanes are freed, the lanes above move down, and the highest free lane takes
-the ray waiting in the setup output register, one a cycle. The flags that
-free a lane are registered one cycle ahead, so only the compaction muxes and
-their wires sit in the lane loop.
+Compaction. Live lanes are kept in the low lanes in age order. Only the
+lane whose ray end the terminator queue takes is freed in a cycle, so each
+lane either holds or takes the state of the lane above: one 2:1 mux level.
+A new ray enters the top lane whenever a lane is free and moves down one lane
+a cycle through free lanes. The flags that free a lane are registered, so
+only the compaction mux and its wires sit in the lane loop.
+
+Lane state. The exit axis, the exit step and the decision flags for the next
+cycle are computed a cycle ahead and registered. The occupancy bit of the
+cell that a lane will enter is then read with one 256:1 lookup per lane from
+the registered exit axis, so no lookup sits after the DDA decision.
 
 Throughput
 ----------
@@ -444,11 +450,10 @@ Timing budgets
 - Core clock 1.0 ns at SS with 30 ps setup and 8 ps hold uncertainty, 5%
   derate early and late on cells and nets, 10% on the macros. Hold is also
   met at FF.
-- Lane loop: the compaction mux (three levels at 8 lanes, four above) and
-  its wires, then the DDA step (a 21-bit compare, select and add). The lanes
-  sit together at the centre, so the network's wires stay under about 60 um.
-- Occupancy: each lane reads the bits of its three candidate next cells in
-  the same cycle and selects one with the DDA's choice.
+- Lane loop: the compaction mux (one 2:1 level) and its wires, then the
+  DDA step (a 21-bit compare, select and add). The lanes sit together at the
+  centre, so the network's wires stay under about 60 um.
+- Occupancy: one 256:1 lookup per lane from the registered exit axis.
 - SRAM read: 218 ps access plus 10%, then at most about 30 um of wire to a
   register beside the bank group.
 - Ports: every boundary register sits near its pin. Budgets count from the
