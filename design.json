@@ -1,0 +1,109 @@
+{
+  "top": "vrs_sampler",
+  "files": [
+    "rtl/vrs_bank_group.sv",
+    "rtl/vrs_batch_ctrl.sv",
+    "rtl/vrs_batch_fifo.sv",
+    "rtl/vrs_brick_rx.sv",
+    "rtl/vrs_clock_gate.sv",
+    "rtl/vrs_core_regs.sv",
+    "rtl/vrs_fabric_port.sv",
+    "rtl/vrs_gather_addr.sv",
+    "rtl/vrs_interp_z.sv",
+    "rtl/vrs_lane.sv",
+    "rtl/vrs_lane_arbiter.sv",
+    "rtl/vrs_lerp.sv",
+    "rtl/vrs_march.sv",
+    "rtl/vrs_occupancy.sv",
+    "rtl/vrs_ram_bank.sv",
+    "rtl/vrs_ray_queue.sv",
+    "rtl/vrs_ray_rx.sv",
+    "rtl/vrs_ray_setup.sv",
+    "rtl/vrs_recip.sv",
+    "rtl/vrs_regfile.sv",
+    "rtl/vrs_reset_sync.sv",
+    "rtl/vrs_sample_path.sv",
+    "rtl/vrs_sample_tx.sv",
+    "rtl/vrs_sampler.sv",
+    "rtl/vrs_sync2.sv",
+    "rtl/vrs_term_queue.sv",
+    "rtl/vrs_word_fifo.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "vrs_tb",
+    "files": [
+      "sim/ICGx1_ASAP7_75t_L.sv",
+      "sim/fakeram7_256x32.sv",
+      "sim/fakeregfile_128x64.sv",
+      "tb/vrs_tb.sv",
+      "tb/vrs_tb_ahb_master.sv",
+      "tb/vrs_tb_link_sender.sv",
+      "tb/vrs_tb_sample_checker.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=backpressure",
+      "+test=edges",
+      "+test=batches",
+      "+test=errors",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=reset_access"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/vrs_model.py",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
