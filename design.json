@@ -57,7 +57,9 @@
   "bench": {
     "top": "vrs_tb",
     "files": [
+      "sim/AO22x1_ASAP7_75t_L.sv",
       "sim/ICGx1_ASAP7_75t_L.sv",
+      "sim/INVx1_ASAP7_75t_L.sv",
       "sim/fakeram7_256x32.sv",
       "sim/fakeregfile_128x64.sv",
       "tb/vrs_tb.sv",
