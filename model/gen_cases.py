@@ -369,6 +369,35 @@ def tail_batch(rng):
     return numbered(rays, rng), bitmap, f"last occupied cell followed by {tail} empty cells"
 
 
+def reversed_ray(rng, bitmap, k0, k1, ray_id, still=False):
+    # Retry until a ray with the same start but an open range would request a sample at k0.
+    cells = [cell for cell in CELLS if model.occupied(bitmap, cell)]
+    for _ in range(1000):
+        cell = rng.choice(cells)
+        target = [8192 * cell[axis] + rng.randint(200, 7992) for axis in range(3)]
+        direction = (0, 0, 0) if still else random_direction(rng, 0.0002, min(1.0, 6.0 / k0))
+        origin = tuple(target[axis] - k0 * direction[axis] for axis in range(3))
+        if not all(0 <= value <= 65535 for value in origin):
+            continue
+        item = Ray(origin, direction, k0, k1, ray_id)
+        if model.Lane(Ray(origin, direction, k0, model.STEP_MAX, ray_id)).action(bitmap) == model.REQUEST:
+            return item
+    raise ValueError(f"no reversed ray with k0 = {k0} found on this bitmap")
+
+
+def with_reversed_rays(rng, rays, bitmap, wide):
+    free = sorted(set(range(256)) - {item.ray_id for item in rays})
+    ids = rng.sample(free, 4)
+    short = rng.randint(0, 99)
+    first = reversed_ray(rng, bitmap, short + 1, short, ids[0], still=True)
+    middle = reversed_ray(rng, bitmap, rng.randint(3000, 4095), rng.randint(0, 200), ids[1])
+    near_last = reversed_ray(rng, bitmap, 4095, 0, ids[2]) if wide else \
+        reversed_ray(rng, bitmap, rng.randint(500, 2500), rng.randint(0, 400), ids[2])
+    last = reversed_ray(rng, bitmap, 4095, 4094, ids[3])
+    half = len(rays) // 2
+    return [first] + rays[:half] + [middle] + rays[half:] + [near_last, last]
+
+
 def edges():
     rng = random.Random(0x5652_0002)
     case = Case("edges", "Edge cases of the DDA and the sample arithmetic", """
@@ -384,6 +413,13 @@ bitmap chosen for its rays. They cover:
 - direction components of 0, 1, -1, 32767, -32767 and -32768, and an all-zero
   direction
 - k0 = k1, k0 > k1 and start cells outside the grid
+- four reversed step ranges (k0 > k1) in every batch, on rays whose start
+  cell is inside the grid and occupied and whose step k0 lies in that cell,
+  so that a block which did not compare k0 with k1 would sample them. They
+  stand first in the batch (k0 - k1 = 1, zero direction), in the middle
+  (k0 - k1 of 2,800 or more) and as the last two, back to back (k0 - k1 of
+  100 to 2,500, or k0 = 4095 with k1 = 0 in batch 2, then k0 = 4095 with
+  k1 = 4094)
 - the full step range 0 to 4095, on a ray that sweeps every weight of its
   x axis
 - rays that leave through each of the six faces
@@ -394,10 +430,14 @@ Note that k0 = k1 gives a range of exactly one step, since k1 is the last
 step. No error flag is expected.
 """)
     builders = (face_batch, boundary_batch, extreme_batch, exit_batch, tail_batch)
+
+    # A separate generator keeps the older rays and voxels of each batch as they were.
+    reversed_rng = random.Random(0x5652_0012)
     for index, builder in enumerate(builders):
         tag = 0xE0 + index
         rays, bitmap, note = builder(rng)
-        case.add(rays, tag, brick_words(bitmap, random_voxel_words(rng), tag), note)
+        rays = with_reversed_rays(reversed_rng, rays, bitmap, builder is extreme_batch)
+        case.add(rays, tag, brick_words(bitmap, random_voxel_words(rng), tag), f"{note}, four reversed ranges")
     return case
 
 

@@ -349,7 +349,10 @@ def test_generator_is_deterministic(tmp_path):
 
 def test_committed_cases_are_current(tmp_path):
     fresh = generate(tmp_path / "fresh")
-    committed = sorted(path.relative_to(CASES) for path in CASES.rglob("*") if path.is_file())
+    # Other test inputs share tests/cases, so only the generator's own folders and index are compared.
+    owned = {name.parts[0] for name in fresh}
+    committed = sorted(path.relative_to(CASES) for path in CASES.rglob("*")
+                       if path.is_file() and path.relative_to(CASES).parts[0] in owned)
     assert committed == fresh
     for name in fresh:
         assert filecmp.cmp(CASES / name, tmp_path / "fresh" / name, shallow=False), name

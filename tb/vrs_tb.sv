@@ -1344,6 +1344,34 @@ module vrs_tb;
     trivial_batch(8'h12, 40);
     drain("trivial batch after a core reset");
     check_quiet_registers("after an idle core reset");
+
+    // RESET IN SCAN MODE
+    // With the synchronizer bypassed, the ready registers must clear at the first clk edge that sees rst_n
+    // low. Through the two synchronizer flops they would clear only at the third.
+    scan_mode = 1;
+    clocks(4);
+    if (ray_ready !== 1'b1 || brick_ready !== 1'b1)
+      fail($sformatf("ray_ready %b brick_ready %b before the scan-mode reset", ray_ready, brick_ready));
+    core_reset_start();
+    start = $realtime;
+    @(posedge clk);
+    #(period_ns * 0.25 * 1ns);
+    if (ray_ready !== 1'b0 || brick_ready !== 1'b0)
+      fail($sformatf("ray_ready %b brick_ready %b after the first clk edge of a reset in scan mode",
+                     ray_ready, brick_ready));
+    clocks(8);
+    send_during_reset();
+
+    // Scan mode is left inside the reset, where both reset paths are already low, to avoid an edge on the core reset.
+    scan_mode = 0;
+    wait_until(start + reset_ns * 1ns);
+    core_reset_end();
+    wait_ready("core reset in scan mode");
+    hclocks(4);
+    check_reset_values("after a core reset in scan mode", 0, 1);
+    trivial_batch(8'h15, 24);
+    drain("trivial batch after a scan-mode reset");
+    check_quiet_registers("after a scan-mode reset");
   endtask
 
   task automatic run_reset_fabric();
@@ -1351,12 +1379,37 @@ module vrs_tb;
     int index;
     logic [31:0] data;
     int words_before;
+    int low;
+    int high;
+    int released;
 
     load_case(case_name == "" ? "workload" : case_name);
     reg_write(CTRL, 32'h1);
     reg_write(IRQ_MASK, 32'h17f);
     play_case(0, 2);
-    wait_words(batch_lines(0, 2) / 4);
+    wait_words(40);
+
+    // SNAP BEFORE A FABRIC RESET
+    // A request toggle left set by the reset would make the core take the SNAP write again after it, and the
+    // snapshot would move on. Two rounds three core accesses apart leave the toggle set before one of the resets.
+    // smp_ready stays high, and every sample issued before the SNAP reaches the port within 16 cycles.
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) reg_read(STATUS, data);
+      low = smp_rx.samples;
+      reg_write(SNAP, $urandom);
+      clocks(16);
+      high = smp_rx.samples;
+      fabric_reset(0);
+      released = smp_rx.samples;
+      reg_read(SAMPLES, data);
+      if (data < low || data > high)
+        fail($sformatf("SAMPLES %0d after a fabric reset, outside the %0d to %0d counted around the SNAP write",
+                       data, low, high));
+      if (released == high) fail("no sample arrived during the fabric reset, so the SNAP check says nothing");
+      note($sformatf("SNAP round %0d: SAMPLES %0d, counted %0d to %0d around the write and %0d at the release",
+                     round, data, low, high, released));
+    end
+    while (smp_rx.words_seen < batch_lines(0, 2) / 4) @(posedge clk);
 
     // RESET DURING TRAFFIC
     words_before = smp_rx.words_seen;
