@@ -1,0 +1,242 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+
+DESIGN    := vrs_sampler
+NUM_CORES := 4
+BUILD     ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+FLOW_HOME   ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
+SIGNOFF_SDC_DIR ?= /opt/signoff
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+
+SYNTH_DIR = $(BUILD)/synth
+ORFS_DIR  = $(BUILD)/orfs
+RESULTS   = $(ORFS_DIR)/results/asap7/$(DESIGN)/base
+REPORTS   = $(ORFS_DIR)/reports/asap7/$(DESIGN)/base
+STAMPS    = $(BUILD)/stamps
+FLOW_SDC  = $(BUILD)/constraints/flow.sdc
+
+SCAN_INSERT_TCL ?= flow/scan_insert.tcl
+SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
+
+# Same list as the platform's, and DFFHQx4, which has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+include tools/tools.mk
+include tools/scan_shift.mk
+
+.PHONY: all synth floorplan place cts route final eco views pictures ci-flow signoff clean FORCE
+.DEFAULT_GOAL := all
+all: route
+
+# CI starts without the build link, so a plain folder stands in for it.
+$(shell mkdir -p build/)
+
+# STAMPS
+# A stage runs again only when the content of its inputs changes: each stamp holds their hashes and the
+# settings, and is rewritten only when these differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(strip $(1))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+FLOW_COMMON = flow/config.mk tools/tools.mk flow/parasitics.tcl
+
+# CONSTRAINTS
+# Placement and repair read the functional constraints with the scan controls set free.
+$(FLOW_SDC): constraints/func.sdc constraints/flow.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+# SYNTHESIS
+export DESIGN_NAME := $(DESIGN)
+export NUM_CORES PLATFORM_DIR SIGNOFF_SDC_DIR
+export RTL_FILES
+export DONT_USE_CELLS
+export SYNTH_SDC_FILES = constraints/func.sdc constraints/flow.sdc
+export SYNTH_LIBS = $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz \
+  OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib SIMPLE_LVT_SS_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(group)) \
+  $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeregfile_128x64.lib
+export SYNTH_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+
+$(STAMPS)/synth: $(RTL_FILES) $(SYNTH_SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_LIBS) $(DONT_USE_CELLS))
+
+$(NETLIST): $(STAMPS)/synth
+	@test -n "$(RTL_FILES)" || { echo "no RTL files"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) $(SYNTH_DIR) > $(SYNTH_DIR).log 2>&1 || { tail -20 $(SYNTH_DIR).log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR).log
+	@mkdir -p $(BUILD)/results
+	cp $@ $(BUILD)/results/1_synth.v
+
+synth: $(NETLIST)
+
+# FLOORPLAN
+FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_SDC) $(FLOW_COMMON) $(SCAN_INSERT_TCL) flow/floorplan.tcl flow/regions.tcl \
+  flow/macro_place.tcl flow/pin_place.tcl flow/pdn.tcl
+
+$(STAMPS)/floorplan: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp)
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# GLOBAL PLACEMENT
+$(STAMPS)/gplace: $(RESULTS)/2_floorplan.odb $(FLOW_COMMON) $(SCAN_STITCH_TCL) flow/place.tcl FORCE
+	$(call stamp)
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/gplace
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Signoff and the equivalence check read the placed layout as DEF and Verilog.
+PLACED_DEF = $(BUILD)/placed/$(DESIGN).def
+PLACED_NETLIST = $(BUILD)/placed/$(DESIGN).v
+$(PLACED_DEF): $(RESULTS)/3_3_place_gp.odb flow/export.tcl
+	@mkdir -p $(@D)
+	ODB=$(abspath $<) DEF=$(abspath $@) NETLIST=$(abspath $(PLACED_NETLIST)) $(ORFS) run RUN_SCRIPT=$(abspath flow/export.tcl) RUN_LOG_NAME_STEM=export
+
+$(PLACED_NETLIST): $(PLACED_DEF)
+
+# DETAILED PLACEMENT
+$(STAMPS)/place: $(RESULTS)/3_3_place_gp.odb $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+place: $(RESULTS)/3_place.odb
+
+# CLOCK TREE
+$(STAMPS)/cts: $(RESULTS)/3_place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts_pre.tcl flow/cts_post.tcl flow/clocks.tcl FORCE
+	$(call stamp)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(ORFS) do-cts
+
+cts: $(RESULTS)/4_cts.odb
+
+# ROUTING
+$(STAMPS)/route: $(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/route_pre.tcl FORCE
+	$(call stamp)
+
+# A route that leaves violations fails, and its database is set aside so that no later stage takes it.
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(ORFS) do-route
+	@count=$$(grep -c '^violation type' $(REPORTS)/5_route_drc.rpt || true); \
+	if [ "$$count" != 0 ]; then \
+	  mv $@ $(RESULTS)/5_route-failed.odb; \
+	  echo "route: $${count:-unknown number of} violations left, see $(REPORTS)/5_route_drc.rpt"; exit 1; \
+	fi
+
+route: $(RESULTS)/5_route.odb
+
+# FINAL LAYOUT AND GDS
+$(STAMPS)/final: $(RESULTS)/5_route.odb $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+# Sign-off reads the final layout from build/flow/results.
+$(RESULTS)/6_final.gds: $(STAMPS)/final
+	$(ORFS) do-finish do-gds
+	@mkdir -p $(BUILD)/results
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(BUILD)/results/
+
+final: $(RESULTS)/6_final.gds
+
+# ECO
+# One round of timing repair on the routed block, with signoff's parasitics where a run has left them.
+ECO_DIR = $(BUILD)/eco
+ECO_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+
+$(STAMPS)/eco: $(RESULTS)/6_final.gds flow/eco.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+$(ECO_DIR)/$(DESIGN).odb: $(STAMPS)/eco
+	@mkdir -p $(@D)
+	ECO_OUT=$(abspath $(ECO_DIR)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco
+	@count=$$(grep -c '^violation type' $(ECO_DIR)/drc.rpt || true); \
+	if [ "$$count" != 0 ]; then \
+	  mv $@ $(ECO_DIR)/$(DESIGN)-failed.odb; \
+	  echo "eco: $${count:-unknown number of} violations left, see $(ECO_DIR)/drc.rpt"; exit 1; \
+	fi
+
+eco: $(ECO_DIR)/$(DESIGN).odb
+
+# HAND-OFF VIEWS
+# Each view is written in a session of its own; the Liberty views read the SDC without its drivers.
+VIEWS = $(BUILD)/views
+VIEW_SDC = $(VIEWS)/$(DESIGN).sdc
+VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib \
+  $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef
+
+$(VIEW_SDC): $(RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $@
+
+$(VIEWS)/$(DESIGN).gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef: $(VIEWS)/%: $(VIEW_SDC) flow/views.tcl
+	VIEW=$(suffix $*) VIEW_OUT=$(abspath $@) VIEW_SDC=$(abspath $(VIEW_SDC)) $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=view_$(notdir $@)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_SDC) flow/views.tcl
+	VIEW=.lib VIEW_CORNER=$* VIEW_OUT=$(abspath $@) VIEW_SDC=$(abspath $(VIEW_SDC)) \
+	  $(ORFS) CORNERS=$* run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=view_$(notdir $@)
+
+views: $(VIEW_FILES) $(VIEW_SDC)
+
+# PICTURES
+# The router draws none, so OpenROAD draws the placed layout from its DEF.
+OPENROAD ?= $(shell command -v openroad)
+
+$(BUILD)/pictures/placed.png: $(PLACED_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_OUT=$(abspath $@) \
+	  $(ORFS) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=picture
+
+pictures: $(BUILD)/pictures/placed.png
+
+# CI: SYNTHESIS TO GLOBAL PLACEMENT
+CI_DIR = $(BUILD)/ci
+
+CHECK_SDCS = constraints/func.sdc constraints/shift.sdc $(FLOW_SDC)
+
+# Checks of a layout against each SDC: names that match nothing, check_setup, macros and supplies.
+define layout_checks
+	@mkdir -p $(2)
+	for sdc in $(CHECK_SDCS); do \
+	  name=$$(basename $$sdc .sdc); \
+	  CHECK_SDC=$(abspath .)/$$sdc CHECK_DEF=$(abspath $(1)) CHECK_REPORT=$(abspath $(2))/$$name.rpt $(3) \
+	    $(ORFS) run RUN_SCRIPT=$(abspath flow/checks.tcl) RUN_LOG_NAME_STEM=checks_$$name || exit 1; \
+	done
+endef
+
+ci-flow: $(PLACED_DEF) $(FLOW_SDC)
+	$(call layout_checks,$(PLACED_DEF),$(CI_DIR)/checks)
+	$(EQUIV_RUN) --rtl "$(RTL_FILES)" --netlist $(PLACED_NETLIST) --hints $(SYNTH_DIR)/stages --out $(CI_DIR)/equivalence
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/signoff-early
+
+# SIGN-OFF
+signoff: views
+	$(call layout_checks,$(RESULTS)/6_final.def,$(BUILD)/signoff-checks,CHECK_TREE_BUILT=1 CHECK_PLACED=1)
+	$(EQUIV_RUN) --rtl "$(RTL_FILES)" --netlist $(VIEWS)/$(DESIGN).v --hints $(SYNTH_DIR)/stages --out $(BUILD)/signoff-equivalence
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(VIEWS)/$(DESIGN).v SCAN_CHAIN_LIST=$(RESULTS)/scan_chains.json \
+	  SCAN_SHIFT_DIR=$(BUILD)/scan-shift SCAN_MACRO_MODELS="$(wildcard sim/fakeram7_256x32.sv sim/fakeregfile_128x64.sv)"
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,62 @@
+export DESIGN_NAME     = vrs_sampler
+export DESIGN_NICKNAME = vrs_sampler
+export PLATFORM        = asap7
+
+export FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export NUM_CORES ?= 4
+
+# LIBRARIES AND CORNERS
+# LVT gives the flops and the clock tree; repair may move cells to RVT or SLVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+# The macros have one typical view, which both corners read.
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The register files have no layout of their own, so the merge must accept an empty cell.
+export GDS_ALLOW_EMPTY = fake.*
+
+# Clock wires are estimated on M5 (19 ohm/um) in every stage, not at the platform's 51 ohm/um.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
+# FLOORPLAN
+export CORE_UTILIZATION  = 48
+export CORE_ASPECT_RATIO = 0.25
+export CORE_MARGIN       = 2
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export SCAN_INSERT_TCL  ?= $(FLOW_DIR)/scan_insert.tcl
+
+# MACROS AND PINS
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pin_place.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# POWER GRID
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export SCAN_STITCH_TCL ?= $(FLOW_DIR)/scan_stitch.tcl
+
+# CLOCK TREE
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL  = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Macro inputs need 50 ps of hold from a typical view, and flat timing reads hold some 5 ps worse.
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+# Signals stay on M7 and below; M1 holds the cell pins and the rails, which the router reaches from M2.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export OR_SEED = 7
