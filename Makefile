@@ -28,7 +28,7 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 include tools/tools.mk
 include tools/scan_shift.mk
 
-.PHONY: all synth floorplan place cts route final eco views pictures ci-flow signoff clean FORCE
+.PHONY: all synth floorplan place cts route final eco views pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
 all: route
 
@@ -227,6 +227,33 @@ ci-flow: $(PLACED_DEF) $(FLOW_SDC)
 	$(call layout_checks,$(PLACED_DEF),$(CI_DIR)/checks)
 	$(EQUIV_RUN) --rtl "$(RTL_FILES)" --netlist $(PLACED_NETLIST) --hints $(SYNTH_DIR)/stages --out $(CI_DIR)/equivalence
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/signoff-early
+
+# CI: FUNCTION, MODEL, FLOORPLAN AND SCAN TARGETS
+FLOORPLAN_DEF = $(BUILD)/floorplan/$(DESIGN).def
+$(FLOORPLAN_DEF): $(RESULTS)/2_floorplan.odb flow/export.tcl
+	@mkdir -p $(@D)
+	ODB=$(abspath $<) DEF=$(abspath $@) NETLIST=$(abspath $(@D))/$(DESIGN).v $(ORFS) run RUN_SCRIPT=$(abspath flow/export.tcl) RUN_LOG_NAME_STEM=export_floorplan
+
+CHECK_PYTHON = $(OPENROAD) -python -exit
+
+# Holds the placed block and the flow's settings to the floorplan and scan targets.
+check-floorplan: $(PLACED_DEF) $(FLOORPLAN_DEF)
+	$(CHECK_PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) \
+	  --settings flow/config.mk --chains $(RESULTS)/scan_chains.json
+
+# Each own check must reject its bad input in tests/cases/checks.
+check-bad-inputs:
+	@mkdir -p $(BUILD)/ci
+	if $(CHECK_PYTHON) scripts/report_vt_share.py --def tests/cases/checks/vt_share_high.def > $(BUILD)/ci/bad_vt_share.log 2>&1; then \
+	  echo "report_vt_share passed a bad input"; exit 1; fi
+	grep -q "above 32" $(BUILD)/ci/bad_vt_share.log
+
+ci:
+	python3 -m pytest -p no:cacheprovider -q model/test_model.py
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/ci/signoff-function
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-bad-inputs
 
 # SIGN-OFF
 signoff: views

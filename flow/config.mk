@@ -44,6 +44,8 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export SCAN_STITCH_TCL ?= $(FLOW_DIR)/scan_stitch.tcl
+# Fifteen clk chains of 700 hold the 10,190 clk flops of the first synthesis.
+export SCAN_MAX_FLOPS = 700
 
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L

@@ -297,14 +297,15 @@ class Checks:
 
     # SCAN
     def chain_plan(self):
+        limit = int(setting(self.settings, "SCAN_MAX_FLOPS"))
         if len(self.chains) != 16:
             raise Broken(f"{len(self.chains)} chains, 16 planned")
         for index, chain in enumerate(self.chains):
             clock = "hclk" if index == 15 else "clk"
             if chain.get("index") != index or chain.get("clock") != clock:
                 raise Broken(f"chain {index} is listed as {chain.get('index')} on {chain.get('clock')}, planned on {clock}")
-            if chain.get("length") != len(chain.get("flops", [])) or not 0 < chain["length"] <= 600:
-                raise Broken(f"chain {index} holds {len(chain.get('flops', []))} flops (length {chain.get('length')}), at most 600")
+            if chain.get("length") != len(chain.get("flops", [])) or not 0 < chain["length"] <= limit:
+                raise Broken(f"chain {index} holds {len(chain.get('flops', []))} flops (length {chain.get('length')}), at most {limit}")
         lengths = [chain["length"] for chain in self.chains[:15]]
         if max(lengths) - min(lengths) > 1:
             raise Broken(f"clk chains range from {min(lengths)} to {max(lengths)} flops")

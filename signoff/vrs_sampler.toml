@@ -1,10 +1,13 @@
 include = "signoff/vrs_sampler.limits.toml"
 design = "design.json"
 
+[vars]
+results = "build/flow/results"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "$results/1_synth.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
 
 # MODES
 [[mode]]
