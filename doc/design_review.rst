@@ -151,3 +151,13 @@ runs are named by their ``+test`` argument.
      - The ray end rides in spare bits of a sample word; a word with the
        ray end alone goes out only when no sample is issued.
      - ``workload`` (``FIGURE samples_per_cycle``)
+   * - S5
+     - The first synthesis holds 10,190 ``clk`` flops, while fifteen
+       ``clk`` chains of at most 600 flops hold 9,000, and the scan ports
+       are fixed at sixteen.
+     - medium
+     - The chain limit is raised to 700 flops. Cutting 1,200 flops from the
+       ray setup pipeline was set aside, since it changes the unit that
+       sets the clock.
+     - floorplan and scan check in CI (``make check-floorplan``); scan shift
+       simulation of the routed netlist

@@ -76,7 +76,7 @@ Scan
 ----
 
 Sixteen chains with mux-D flops: chains 0 to 14 on ``clk`` and chain 15 on
-``hclk``, at most 600 flops each. Shift runs at 10 MHz with both clocks at
+``hclk``, at most 700 flops each. Shift runs at 10 MHz with both clocks at
 10 ns and ``scan_mode`` = ``scan_en`` = 1, with 3 ns budgets on every port.
 The chain list with lengths and polarity is written by the flow.
 

@@ -597,7 +597,7 @@ Scan
 In scan mode (``scan_mode`` = 1) the reset synchronizers are bypassed, so
 the resets are controlled from their ports. With ``scan_en`` = 1 every
 scan flop shifts. Chains 0 to 14 hold ``clk`` flops and chain 15 holds
-``hclk`` flops, at most 600 flops each. The synchronizer flops are in no
+``hclk`` flops, at most 700 flops each. The synchronizer flops are in no
 chain. ASAP7 scan flops have only an inverted output, so the value shifted
 out may be the complement of the value shifted in, depending on each chain's
 length; the chain list in the build gives the polarity of each chain.

@@ -321,8 +321,12 @@ Clocks, resets and test
   synchronously. In scan mode the synchronizer is bypassed.
 - Full scan with mux-D flops (ASAP7 ``SDFH*``), inserted after the
   floorplan and stitched by location after global placement. Chains 0 to 14
-  on ``clk``, chain 15 on ``hclk``, at most 600 flops each. Synchronizer
+  on ``clk``, chain 15 on ``hclk``, at most 700 flops each. Synchronizer
   flops are named ``sync_q`` and stay out of the chains.
+- The first synthesis holds 10,190 ``clk`` flops, of which the ray setup
+  pipeline carries 2,510 and the lanes 2,336. Fifteen chains of 600 hold
+  only 9,000, and the port count is fixed, so the chain limit is 700 (70 us
+  of shift per pattern at 10 MHz).
 - Clock gates are ``ICGx*_ASAP7_75t_L`` behind the ``vrs_clock_gate``
   wrapper, with the test enable on ``scan_en``. Register groups of 16 or
   more flops with a shared load enable are gated.
