@@ -27,6 +27,7 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 include tools/tools.mk
 include tools/scan_shift.mk
+include tools/reset_check.mk
 
 .PHONY: all synth floorplan place cts route final eco views pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
@@ -254,6 +255,7 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-bad-inputs
+	$(MAKE) --no-print-directory reset-check RESET_CHECK_DIR=$(BUILD)/ci/reset-check
 
 # SIGN-OFF
 signoff: views
@@ -261,6 +263,7 @@ signoff: views
 	$(EQUIV_RUN) --rtl "$(RTL_FILES)" --netlist $(VIEWS)/$(DESIGN).v --hints $(SYNTH_DIR)/stages --out $(BUILD)/signoff-equivalence
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(VIEWS)/$(DESIGN).v SCAN_CHAIN_LIST=$(RESULTS)/scan_chains.json \
 	  SCAN_SHIFT_DIR=$(BUILD)/scan-shift SCAN_MACRO_MODELS="$(wildcard sim/fakeram7_256x32.sv sim/fakeregfile_128x64.sv)"
+	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(VIEWS)/$(DESIGN).v RESET_CHECK_DIR=$(BUILD)/reset-check
 	signoff run $(SIGNOFF_CONFIG)
 
 clean:
