@@ -24,7 +24,8 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
 
 # V5 to V7 cuts at the default pitch break the V6 spacing rule, and V8 cuts the M8 to M9 spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# A full-width stack under a 1.6 um M8 strap leaves M6 pads 1.5 um tall, over M6's 0.64 um limit.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACROS
