@@ -19,7 +19,7 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-read_rtl -top $::env(DESIGN_NAME) {*}$::env(RTL_FILES)
+read_rtl -top $::env(DESIGN_NAME) -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
 link_design $::env(DESIGN_NAME)
 
 # CONSTRAINTS

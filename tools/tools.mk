@@ -5,11 +5,16 @@ SYNTH_RUN = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 # The router takes OpenROAD's command line and Tcl, so the stock flow runs on it unchanged.
 PNR_EXE := $(shell command -v laypnr)
 
+# Unless told otherwise, laypnr's hold repair also pads ends that already meet the margin. After global
+# route that took 968 buffers on the block, where 125 with -hold_missed_only raised the same worst hold
+# (+4.1 ps) to the margin. The clock tree and global route stages give this to every repair.
+HOLD_REPAIR_ARGS = -hold_missed_only
+
 # The flow rewrites DONT_USE_CELLS from the platform, so ours goes on its command line.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_DIR)) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) FLOW_SDC=$(abspath $(FLOW_SDC)) \
-  DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)' HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' \
   SCAN_INSERT_TCL=$(abspath $(SCAN_INSERT_TCL)) SCAN_STITCH_TCL=$(abspath $(SCAN_STITCH_TCL))
 
 # EQUIVALENCE
