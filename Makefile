@@ -24,12 +24,17 @@ SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 
 # Same list as the platform's, and DFFHQx4, which has no scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# Layout takes the same list with the platform's *xp* spelled out by cell family, which frees the two
+# longest delay cells for hold repair: an HB4xp67 gives about the delay of two and a half BUFx2. HB1xp67
+# and HB2xp67 stay barred, because repair takes them for their area and they delay no more than a buffer.
+XP_FAMILIES = A2O1A1 AOI INV O2A1O1 OAI HA MAJI NAND NOR XNOR XOR HB1 HB2
+FLOW_DONT_USE_CELLS = *x1p*_ASAP7* $(foreach family,$(XP_FAMILIES),$(family)*xp*_ASAP7*) SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 include tools/tools.mk
 include tools/scan_shift.mk
 include tools/reset_check.mk
 
-.PHONY: all synth floorplan place cts route final eco views pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
+.PHONY: all synth floorplan place cts route final eco views hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
 all: route
 
@@ -54,6 +59,10 @@ $(FLOW_SDC): constraints/func.sdc constraints/flow.sdc
 	cat $^ > $@
 
 # SYNTHESIS
+# LANES sets the top module's parameter for synthesis, by default the RTL's own. The equivalence check and
+# sign-off read the RTL default, so another value serves trial layouts only.
+LANES ?= $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/vrs_sampler.sv)
+export LANES
 export DESIGN_NAME := $(DESIGN)
 export NUM_CORES PLATFORM_DIR SIGNOFF_SDC_DIR
 export RTL_FILES
@@ -67,7 +76,7 @@ export SYNTH_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 
 $(STAMPS)/synth: $(RTL_FILES) $(SYNTH_SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
-	$(call stamp,$(RTL_FILES) $(SYNTH_LIBS) $(DONT_USE_CELLS))
+	$(call stamp,$(RTL_FILES) $(SYNTH_LIBS) $(DONT_USE_CELLS) LANES=$(LANES))
 
 $(NETLIST): $(STAMPS)/synth
 	@test -n "$(RTL_FILES)" || { echo "no RTL files"; exit 1; }
@@ -95,7 +104,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # GLOBAL PLACEMENT
-$(STAMPS)/gplace: $(RESULTS)/2_floorplan.odb $(FLOW_COMMON) $(SCAN_STITCH_TCL) flow/place.tcl FORCE
+$(STAMPS)/gplace: $(RESULTS)/2_floorplan.odb $(FLOW_COMMON) $(SCAN_STITCH_TCL) flow/scan_chains.tcl flow/place.tcl FORCE
 	$(call stamp)
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/gplace
@@ -120,7 +129,8 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 place: $(RESULTS)/3_place.odb
 
 # CLOCK TREE
-$(STAMPS)/cts: $(RESULTS)/3_place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts_pre.tcl flow/cts_post.tcl flow/clocks.tcl FORCE
+$(STAMPS)/cts: $(RESULTS)/3_place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts_pre.tcl flow/cts_post.tcl flow/clocks.tcl \
+  flow/scan_chains.tcl flow/scan_restitch.tcl FORCE
 	$(call stamp)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
@@ -198,6 +208,15 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEW_SDC) flow/views.tcl
 
 views: $(VIEW_FILES) $(VIEW_SDC)
 
+# HOLD REPORT
+# Hold buffers by the pins that they serve, scan links by the clock leaves of their flops, and hold slack
+# with the buffers taken out (in the report's session only).
+HOLD_REPORT_STAGE ?= 4_cts
+
+hold-report: $(RESULTS)/$(HOLD_REPORT_STAGE).odb flow/hold_report.tcl flow/scan_chains.tcl
+	REPORT_ODB=$(HOLD_REPORT_STAGE).odb REPORT_SDC=$(HOLD_REPORT_STAGE).sdc REPORT_UNBUFFERED=1 \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/hold_report.tcl) RUN_LOG_NAME_STEM=hold_report_$(HOLD_REPORT_STAGE)
+
 # PICTURES
 # The router draws none, so OpenROAD draws the placed layout from its DEF.
 OPENROAD ?= $(shell command -v openroad)
@@ -237,10 +256,17 @@ $(FLOORPLAN_DEF): $(RESULTS)/2_floorplan.odb flow/export.tcl
 
 CHECK_PYTHON = $(OPENROAD) -python -exit
 
-# Holds the placed block and the flow's settings to the floorplan and scan targets.
-check-floorplan: $(PLACED_DEF) $(FLOORPLAN_DEF)
-	$(CHECK_PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) \
-	  --settings flow/config.mk --chains $(RESULTS)/scan_chains.json
+# Holds the placed block and the flow's settings to the floorplan and scan targets. Global placement
+# leaves cells over the macro keep-outs until they are legalized, so the check reads the detailed placement.
+# The clock tree stage reorders the chains, so that placement is held to the chain list of its own stage.
+DETAILED_DEF = $(BUILD)/detailed/$(DESIGN).def
+$(DETAILED_DEF): $(RESULTS)/3_place.odb flow/export.tcl
+	@mkdir -p $(@D)
+	ODB=$(abspath $<) DEF=$(abspath $@) NETLIST=$(abspath $(@D))/$(DESIGN).v $(ORFS) run RUN_SCRIPT=$(abspath flow/export.tcl) RUN_LOG_NAME_STEM=export_detailed
+
+check-floorplan: $(DETAILED_DEF) $(FLOORPLAN_DEF)
+	$(CHECK_PYTHON) scripts/check_floorplan.py --def $(DETAILED_DEF) --floorplan $(FLOORPLAN_DEF) \
+	  --settings flow/config.mk --chains $(RESULTS)/3_scan_chains.json
 
 # Each own check must reject its bad input in tests/cases/checks.
 check-bad-inputs:

@@ -53,8 +53,13 @@ export PRE_CTS_TCL  = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Macro inputs need 50 ps of hold from a typical view, and flat timing reads hold some 5 ps worse.
-export HOLD_SLACK_MARGIN = 15
+# Routing takes 2 to 5 ps of hold from the repaired global-route estimate, sign-off reads within 3 ps of the
+# final report, and flat timing at the top reads some 5 ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 10
+# Setup kept at the macro pins when their clock moves up the tree for hold (a tenth of the clk period)
+export MACRO_SETUP_RESERVE = 100
+# Arguments of the router's own for every hold repair; the tool layer sets them.
+export HOLD_REPAIR_ARGS ?=
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl

@@ -17,3 +17,13 @@ foreach inst [vrs_macros $::vrs_queue_master] {
   }
   odb::dbObstruction_create $block $m5 $x1 [$box yMin] $x2 [$box yMax]
 }
+
+# HOLD REPAIR AFTER GLOBAL ROUTE
+# The stage calls the flow's repair helper with no arguments, so the helper is wrapped to add the repair
+# arguments that the clock tree stage gives it too.
+if {[info commands ::vrs_repair_timing_helper] eq ""} {
+  rename ::repair_timing_helper ::vrs_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    ::vrs_repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS) {*}$args
+  }
+}

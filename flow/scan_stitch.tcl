@@ -1,63 +1,4 @@
-proc scan_signal_iterms { inst io_type } {
-  set iterms {}
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if { [$mterm getSigType] in {POWER GROUND} } {
-      continue
-    }
-    if { [$mterm getIoType] eq $io_type } {
-      lappend iterms $iterm
-    }
-  }
-  return $iterms
-}
-
-proc scan_net_loads { net } {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      incr loads
-    }
-  }
-  return [expr { $loads + [llength [$net getBTerms]] }]
-}
-
-proc scan_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# Clock port behind buffers, inverters and clock gates
-proc scan_clock_root { net } {
-  for { set depth 0 } { $depth < 64 } { incr depth } {
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] eq "INPUT" } {
-        return [$bterm getName]
-      }
-    }
-    set driver [scan_driver $net]
-    if { $driver eq "NULL" } {
-      return "undriven net [$net getName]"
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if { [string match ICG* $master] } {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif { [llength [scan_signal_iterms $inst INPUT]] == 1 } {
-      set net [[lindex [scan_signal_iterms $inst INPUT] 0] getNet]
-    } else {
-      return "[$inst getName] ($master)"
-    }
-    if { $net eq "NULL" } {
-      return "open input of [$inst getName]"
-    }
-  }
-  return "no port within 64 cells"
-}
+source $::env(FLOW_DIR)/scan_chains.tcl
 
 # Buffer beside a port, or beside the flop while the port has no place yet
 proc scan_port_buffer { block master name port inst } {
@@ -73,10 +14,6 @@ proc scan_port_buffer { block master name port inst } {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return $buffer
-}
-
-proc scan_json_string { text } {
-  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
 }
 
 # SCAN FLOPS BY CLOCK
@@ -302,43 +239,12 @@ if { [info exists ::env(SCAN_CHAIN_LIST)] } {
 } else {
   set list_path $::env(RESULTS_DIR)/scan_chains.json
 }
-set stream [open $list_path w]
-puts $stream "\{"
-puts $stream "  \"design\": [scan_json_string [$block getName]],"
-puts $stream "  \"chains\": \["
+scan_write_chain_list $block $chains $list_path
+file copy -force $list_path $::env(RESULTS_DIR)/3_scan_chains.json
 set stitched 0
-for { set index 0 } { $index < [llength $chains] } { incr index } {
-  lassign [lindex $chains $index] clock order
-  set length [llength $order]
-  incr stitched $length
-  set wire 0
-  set previous {}
-  set names {}
-  foreach inst $order {
-    lassign [$inst getLocation] x y
-    if { $previous ne "" } {
-      set wire [expr { $wire + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1]) }]
-    }
-    set previous [list $x $y]
-    lappend names "      [scan_json_string [$inst getName]]"
-  }
-  puts $stream "    \{"
-  puts $stream "      \"index\": $index,"
-  puts $stream "      \"clock\": \"$clock\","
-  puts $stream "      \"scan_in\": \"scan_in\[$index\]\","
-  puts $stream "      \"scan_out\": \"scan_out\[$index\]\","
-  puts $stream "      \"length\": $length,"
-  puts $stream "      \"inversions\": $length,"  ;# each flop shifts through its QN
-  puts $stream "      \"flops\": \["
-  puts $stream [join $names ",\n"]
-  puts $stream "      \]"
-  puts $stream "    \}[expr { $index < [llength $chains] - 1 ? {,} : {} }]"
-  puts [format "scan_stitch: chain %2d  %-4s  %4d flops  %8.1f um between flops" \
-    $index $clock $length [expr { $wire / double([$block getDbUnitsPerMicron]) }]]
+foreach chain $chains {
+  incr stitched [llength [lindex $chain 1]]
 }
-puts $stream "  \]"
-puts $stream "\}"
-close $stream
 
 if { $stitched != $tied } {
   error "scan_stitch: $stitched flops stitched, but $tied scan inputs were tied"
