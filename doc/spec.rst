@@ -72,9 +72,11 @@ link.
      - register request and answer handshake, status synchronizers
      - both
 
-The lane count is the parameter ``LANES`` of ``vrs_sampler``. It is planned
-at 8 and accepted from 6 to 12. It is set from the cell count of the first
-synthesis, and the throughput must hold at the chosen count.
+The lane count is the parameter ``LANES`` of ``vrs_sampler``. It was
+planned at 8 and accepted from 6 to 12, to be set so that the placed count
+comes nearest 50,000. With the flow of the RTL freeze, 8 lanes placed 51,069
+cells and 7 lanes 48,955, so ``LANES`` is 7. The throughput holds there
+(run 005 and the testbench's workload run).
 
 Ray setup
 ---------
@@ -472,8 +474,15 @@ Timing budgets
 Floorplan
 ---------
 
-The core is sized from the placed cell area and the macro area at 48%
-utilization, with an aspect ratio of 4:1 and the long axis east-west. The
+The core is sized from the synthesized cell area and the macro area at 48%
+utilization, with an aspect ratio of 4:1 and the long axis east-west. At the
+RTL freeze (7 lanes) synthesis gave 6,630.9 um2 of standard cells and the
+ten macros take 3,370.8 um2, so the core needs 10,001.7 / 0.48 = 20,837 um2.
+At 4:1 that is 288.7 x 72.2 um, which the rows snap to a core of
+288.63 x 71.82 um (20,729 um2) inside a die of 292.700 x 76.175 um. The
+outline is fixed in the flow settings from then on. Scan flops, the clock
+tree and hold repair raise the utilization to about 54% in the routed
+block. The
 ten macros stand in one row along the north edge with their pin edges facing
 shared channels, in mirrored pairs (R0 and MY). The centre, without macros,
 holds the lanes, the compaction network, the occupancy bitmap and the

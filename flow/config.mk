@@ -25,9 +25,11 @@ export GDS_ALLOW_EMPTY = fake.*
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # FLOORPLAN
-export CORE_UTILIZATION  = 48
-export CORE_ASPECT_RATIO = 0.25
-export CORE_MARGIN       = 2
+# The outline was frozen with the RTL: 48% of the synthesized cells and the macros (6,630.9 and
+# 3,370.8 um2) at an aspect of 4:1, snapped to the rows.
+export OUTLINE_UTILIZATION = 48
+export DIE_AREA  = 0 0 292.700 76.175
+export CORE_AREA = 2.052 2.160 290.682 73.980
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export SCAN_INSERT_TCL  ?= $(FLOW_DIR)/scan_insert.tcl
 

@@ -17,9 +17,9 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_width [vrs_um [$core dx]]
 set core_height [vrs_um [$core dy]]
-set target_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set target_area [expr {($cell_area + $macro_area) / ($::env(OUTLINE_UTILIZATION) / 100.0)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, at %s%% a core of %.1f um2" \
-  $cell_area $macro_area $::env(CORE_UTILIZATION) $target_area]
+  $cell_area $macro_area $::env(OUTLINE_UTILIZATION) $target_area]
 puts [format "floorplan: core %.3f x %.3f um (%.1f um2, aspect %.2f), die %.3f x %.3f um" \
   $core_width $core_height [expr {$core_width * $core_height}] [expr {$core_width / $core_height}] \
   [vrs_um [$die dx]] [vrs_um [$die dy]]]

@@ -1,6 +1,6 @@
 // Hinojosa-VRS ray-marching volume sampler, top level.
 module vrs_sampler #(
-  parameter int LANES = 8
+  parameter int LANES = 7
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,
