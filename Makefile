@@ -290,7 +290,7 @@ signoff: views
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(VIEWS)/$(DESIGN).v SCAN_CHAIN_LIST=$(RESULTS)/scan_chains.json \
 	  SCAN_SHIFT_DIR=$(BUILD)/scan-shift SCAN_MACRO_MODELS="$(wildcard sim/fakeram7_256x32.sv sim/fakeregfile_128x64.sv)"
 	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(VIEWS)/$(DESIGN).v RESET_CHECK_DIR=$(BUILD)/reset-check
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)
