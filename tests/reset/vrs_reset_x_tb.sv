@@ -15,7 +15,7 @@ module vrs_reset_x_tb;
   localparam int CHECK_HCLKS = 100;
   localparam int READ_START_HCLKS = 8;
 
-  localparam logic [31:0] ID_VALUE = 32'h5652_5308;
+  localparam logic [31:0] ID_VALUE = 32'h5652_5300;       // low byte is LANES, 6 to 12
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -116,7 +116,8 @@ module vrs_reset_x_tb;
   // FABRIC REGISTER READS
   // Inputs change on the falling edge of hclk, and the data phase is read on the falling edge after the
   // address phase.
-  task automatic read_register(string name, logic [11:0] address, logic [31:0] expected);
+  task automatic read_register(string name, logic [11:0] address, logic [31:0] expected,
+                               logic [31:0] mask = 32'hFFFF_FFFF);
     @(negedge hclk);
     hsel = 1'b1;
     htrans = 2'b10;
@@ -125,9 +126,12 @@ module vrs_reset_x_tb;
     hsel = 1'b0;
     htrans = 2'b00;
     haddr = '0;
-    if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== expected) begin
+    if (hreadyout !== 1'b1 || hresp !== 1'b0 || (hrdata & mask) !== expected) begin
       $error("reset_x: read of %s gives hrdata %h, hreadyout %b, hresp %b, expected %h with OKAY", name, hrdata,
              hreadyout, hresp, expected);
+      read_failed++;
+    end else if (name == "ID" && (hrdata[7:0] < 8'd6 || hrdata[7:0] > 8'd12)) begin
+      $error("reset_x: ID gives %0d lanes, outside 6 to 12", hrdata[7:0]);
       read_failed++;
     end else begin
       read_passed++;
@@ -137,7 +141,7 @@ module vrs_reset_x_tb;
 
   task automatic read_fabric_registers(bit core_in_reset);
     repeat (READ_START_HCLKS) @(posedge hclk);
-    read_register("ID", 12'h000, ID_VALUE);
+    read_register("ID", 12'h000, ID_VALUE, 32'hFFFF_FF00);
     read_register("IRQ_MASK", 12'h004, 32'h0);
     read_register("IRQ_STATUS", 12'h008, 32'h0);
     read_register("FABRIC_STATUS", 12'h00C, {31'd0, core_in_reset});
