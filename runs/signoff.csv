@@ -1,0 +1,19 @@
+name,figure,value
+vrs_sampler,bench_cycles,17371
+vrs_sampler,bench_lane_occupancy,0.9326
+vrs_sampler,bench_samples_per_cycle,1
+vrs_sampler,cell_area_um2,7730.72
+vrs_sampler,core_area_um2,20729.4
+vrs_sampler,die_area_um2,22296.4
+vrs_sampler,excepted_endpoints,2362
+vrs_sampler,exceptions,18
+vrs_sampler,hold_slack_ns,0.006802
+vrs_sampler,lane_occupancy,0.9326
+vrs_sampler,max_delays_ns,1
+vrs_sampler,multicycles,7
+vrs_sampler,period_ns,1
+vrs_sampler,power_mw,65.2488
+vrs_sampler,setup_slack_ns,0.026885
+vrs_sampler,synth_cells,45098
+vrs_sampler,timed_endpoints,41298
+vrs_sampler,wire_length_um,329455
