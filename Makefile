@@ -284,13 +284,20 @@ ci:
 	$(MAKE) --no-print-directory reset-check RESET_CHECK_DIR=$(BUILD)/ci/reset-check
 
 # SIGN-OFF
+SIGNOFF_PARASITICS = build/signoff/$(DESIGN)/parasitics
+
 signoff: views
 	$(call layout_checks,$(RESULTS)/6_final.def,$(BUILD)/signoff-checks,CHECK_TREE_BUILT=1 CHECK_PLACED=1)
 	$(EQUIV_RUN) --rtl "$(RTL_FILES)" --netlist $(VIEWS)/$(DESIGN).v --hints $(SYNTH_DIR)/stages --out $(BUILD)/signoff-equivalence
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(VIEWS)/$(DESIGN).v SCAN_CHAIN_LIST=$(RESULTS)/scan_chains.json \
 	  SCAN_SHIFT_DIR=$(BUILD)/scan-shift SCAN_MACRO_MODELS="$(wildcard sim/fakeram7_256x32.sv sim/fakeregfile_128x64.sv)"
 	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(VIEWS)/$(DESIGN).v RESET_CHECK_DIR=$(BUILD)/reset-check
+	$(CHECK_PYTHON) scripts/report_vt_share.py --def $(RESULTS)/6_final.def
+	$(CHECK_PYTHON) scripts/report_utilization.py --def $(RESULTS)/6_final.def
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	$(CHECK_PYTHON) scripts/report_clock_tree.py --def $(RESULTS)/6_final.def --sdc constraints/func.sdc \
+	  --lib $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeregfile_128x64.lib --corners slow fast typical \
+	  --spef $(foreach corner,slow=SS fast=FF typical=TT,$(firstword $(subst =, ,$(corner)))=$(SIGNOFF_PARASITICS)/$(lastword $(subst =, ,$(corner))).spef)
 
 clean:
 	rm -rf $(BUILD)
