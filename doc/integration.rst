@@ -7,6 +7,10 @@ the brick cache to the north and the MLP engine to the south. These notes
 give what the chip needs from the block and what the block needs from the
 chip. The ports, link formats and registers are in the interface note.
 
+The die is 292.700 x 76.175 um (22,297 um2), long axis east-west, with the
+core about 2 um inside it on every side. The outline was fixed at the RTL
+freeze.
+
 Views
 -----
 

@@ -1,0 +1,124 @@
+Runs
+====
+
+One row for each run that decided something; the record of each is the
+file of the same number. Timing is sign-off's where sign-off ran, else the
+flow's final report. Setup is at SS, hold at FF, both with extracted
+parasitics. Overflow is the global router's in the final congestion report;
+DRC counts sign-off's markers beyond the classes that stock blocks show, or
+the router's violations where sign-off's DRC did not run (marked r). Cells
+are placed standard cells without taps and fill; area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Lanes
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 001
+     - 4752d68
+     - 6 to 12
+     - synthesis
+     - 0 to 15 (estimate)
+     -
+     -
+     -
+     -
+     - 43,131 to 56,734
+     - 5,763 to 7,236
+   * - 002
+     - 31339f8
+     - 8
+     - GDS
+     - +20.5
+     - 0
+     - +10.8
+     - 21
+     - 0 r
+     - 59,492
+     - 8,703
+   * - 002
+     - 045977c + flow
+     - 8
+     - GDS
+     - +27.7
+     - 0
+     - +8.6
+     - 40
+     - 0 r
+     - 53,730
+     - 8,241
+   * - 003
+     - 045977c + flow
+     - 8
+     - GDS
+     - +23.5
+     - 0
+     - +4.5
+     - 35
+     - 0 r
+     - 52,173
+     - 8,109
+   * - 005
+     - 271c629 + flow
+     - 8
+     - GDS
+     - +23.9
+     - 0
+     - +6.1
+     - 5
+     - 0 r
+     - 51,069
+     - 8,038
+   * - 005
+     - 271c629 + flow
+     - 7
+     - GDS
+     - +26.9
+     - 0
+     - +6.8
+     - 4
+     - 0 r
+     - 48,955
+     - 7,731
+   * - 006
+     - 31339f8
+     - 8
+     - sign-off
+     - +20.5
+     - 0
+     - +10.8
+     - 21
+     - 180
+     - 59,492
+     - 8,703
+   * - 006
+     - 271c629 (grid fix)
+     - 8
+     - sign-off drc, ir
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - 007
+     - a9af0de
+     - 7
+     - sign-off, PASS
+     - +26.9
+     - 0
+     - +6.8
+     - 4
+     - 0
+     - 48,955
+     - 7,731
