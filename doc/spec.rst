@@ -325,6 +325,9 @@ Clocks, resets and test
   floorplan and stitched by location after global placement. Chains 0 to 14
   on ``clk``, chain 15 on ``hclk``, at most 700 flops each. Synchronizer
   flops are named ``sync_q`` and stay out of the chains.
+- Chains are stitched by location after global placement and ordered again
+  by clock-tree leaf after the tree is built, so that most scan links join
+  flops on one leaf and need no hold buffer (run 002).
 - The first synthesis holds 10,190 ``clk`` flops, of which the ray setup
   pipeline carries 2,510 and the lanes 2,336. Fifteen chains of 600 hold
   only 9,000, and the port count is fixed, so the chain limit is 700 (70 us
@@ -480,7 +483,9 @@ RTL freeze (7 lanes) synthesis gave 6,630.9 um2 of standard cells and the
 ten macros take 3,370.8 um2, so the core needs 10,001.7 / 0.48 = 20,837 um2.
 At 4:1 that is 288.7 x 72.2 um, which the rows snap to a core of
 288.63 x 71.82 um (20,729 um2) inside a die of 292.700 x 76.175 um. The
-outline is fixed in the flow settings from then on. Scan flops, the clock
+outline is fixed in the flow settings from then on. The RTL and the outline
+were frozen together at commit e20818e; a later RTL change needs a reason
+from a report, a review or a failing test. Scan flops, the clock
 tree and hold repair raise the utilization to about 54% in the routed
 block. The
 ten macros stand in one row along the north edge with their pin edges facing
