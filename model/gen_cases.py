@@ -369,6 +369,61 @@ def tail_batch(rng):
     return numbered(rays, rng), bitmap, f"last occupied cell followed by {tail} empty cells"
 
 
+def passed_cells(traced, bitmap):
+    # Occupied cells that the ray leaves before its next step, where that step is never sampled.
+    lane = model.Lane(traced)
+    if lane.ends_at_setup():
+        return 0
+    sampled = set(model.sample_steps(traced, bitmap))
+    count = 0
+    while True:
+        action = lane.action(bitmap)
+        if action == model.END:
+            return count
+        if action == model.CROSS and model.occupied(bitmap, lane.cell) and lane.k not in sampled:
+            count += 1
+        lane.advance(action)
+
+
+def passed_batch(rng):
+    cells = [cell for cell in CELLS if cell[1] % 2 == 0]
+    bitmap = bitmap_of(cells)
+
+    # Ties between x and y, so each corner is turned through a cell with no step inside it
+    ties = []
+    while len(ties) < 40:
+        speed = rng.randint(700, 2400)
+        sign_x, sign_y = rng.choice((1, -1)), rng.choice((1, -1))
+        offset = rng.randint(100, 8000)
+        origin = (8192 * rng.randrange(8) + (offset if sign_x > 0 else 8191 - offset),
+                  8192 * rng.randrange(8) + (offset if sign_y > 0 else 8191 - offset),
+                  rng.randint(0, 32767))
+        item = ray(origin, (sign_x * speed, sign_y * speed, rng.randint(-600, 600)))
+        if passed_cells(item, bitmap) and model.sample_steps(item, bitmap):
+            ties.append(item)
+
+    # Faster than one cell a step along y
+    fast = []
+    while len(fast) < 8:
+        origin = random_origin(rng)
+        direction = (rng.randint(-900, 900), rng.choice((1, -1)) * rng.randint(8400, 16000),
+                     rng.randint(-300, 300))
+        item = ray(origin, direction)
+        if passed_cells(item, bitmap) and model.sample_steps(item, bitmap):
+            fast.append(item)
+
+    others = []
+    while len(others) < 16:
+        item = ray(random_origin(rng), random_direction(rng, 0.4, 1.0))
+        if passed_cells(item, bitmap) and model.sample_steps(item, bitmap):
+            others.append(item)
+
+    rays = ties + fast + others
+    rng.shuffle(rays)
+    count = sum(passed_cells(item, bitmap) for item in rays)
+    return numbered(rays, rng), bitmap, f"{count} occupied cells passed between two steps"
+
+
 def reversed_ray(rng, bitmap, k0, k1, ray_id, still=False):
     # Retry until a ray with the same start but an open range would request a sample at k0.
     cells = [cell for cell in CELLS if model.occupied(bitmap, cell)]
@@ -401,7 +456,7 @@ def with_reversed_rays(rng, rays, bitmap, wide):
 def edges():
     rng = random.Random(0x5652_0002)
     case = Case("edges", "Edge cases of the DDA and the sample arithmetic", """
-Five batches, each on a brick of its own with random voxels and an occupancy
+Six batches, each on a brick of its own with random voxels and an occupancy
 bitmap chosen for its rays. They cover:
 
 - the weight rule on the three high faces, their edges and the corner
@@ -425,17 +480,25 @@ bitmap chosen for its rays. They cover:
 - rays that leave through each of the six faces
 - a ray whose last occupied cell is followed by 17 empty cells before it
   leaves the grid, so its ray end comes well after its last sample
+- occupied cells that a ray enters after its exit step has already passed,
+  so no step lies inside them, where the next step falls in an empty cell or
+  outside the grid. The bitmap holds the even y layers. Most of these rays
+  tie in x and y and cross the x face first at every corner, others are
+  faster than one cell a step along y. A block that sampled the current step
+  in such a cell would add a sample that no other cell gives. Batch 5 holds
+  64 such rays, so that several lanes are busy with them at once
 
 Note that k0 = k1 gives a range of exactly one step, since k1 is the last
 step. No error flag is expected.
 """)
-    builders = (face_batch, boundary_batch, extreme_batch, exit_batch, tail_batch)
+    builders = (face_batch, boundary_batch, extreme_batch, exit_batch, tail_batch, passed_batch)
 
-    # A separate generator keeps the older rays and voxels of each batch as they were.
+    # Separate generators keep the older rays and voxels of each batch as they were.
     reversed_rng = random.Random(0x5652_0012)
+    passed_rng = random.Random(0x5652_0022)
     for index, builder in enumerate(builders):
         tag = 0xE0 + index
-        rays, bitmap, note = builder(rng)
+        rays, bitmap, note = builder(passed_rng if builder is passed_batch else rng)
         rays = with_reversed_rays(reversed_rng, rays, bitmap, builder is extreme_batch)
         case.add(rays, tag, brick_words(bitmap, random_voxel_words(rng), tag), f"{note}, four reversed ranges")
     return case
