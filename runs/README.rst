@@ -122,3 +122,14 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 0
      - 48,955
      - 7,731
+   * - 008
+     - 8f3d91a, run 007 layout
+     - 7
+     - sign-off, PASS
+     - +26.9
+     - 0
+     - +6.8
+     - 4
+     - 0
+     - 48,955
+     - 7,731
