@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A
-second set of cases came from a later reading of the plan. Each finding that
+second set of cases (S) came from a later reading of the plan, and a third
+(C) from a review of the changes made to the architecture since, read from
+the requirements, the plan and the specification alone. Each finding that
 held is listed with its failing case, its severity, the fix now in the
 specification, and the testbench run or flow run that covers it. Testbench
 runs are named by their ``+test`` argument.
@@ -161,3 +163,36 @@ runs are named by their ``+test`` argument.
        sets the clock.
      - floorplan and scan check in CI (``make check-floorplan``); scan shift
        simulation of the routed netlist
+   * - C2
+     - With the reset taken through two flops, a core-register read that
+       waits when ``hresetn`` falls keeps ``hreadyout`` low, and an address
+       phase can still be taken, for up to three ``hclk`` edges. The
+       interface promised the reset values for as long as ``hresetn`` is low.
+     - medium
+     - The interface gives the reset values from the third ``hclk`` edge and
+       asks for the AHB master to be reset by the same ``hresetn``. An
+       asynchronous reset on the three output flops was not taken, because
+       the scan flops have none.
+     - ``reset_fabric``, ``reset_access``
+   * - C3
+     - The shift time was quoted as 70 us per pattern at 10 MHz, where shift
+       runs at 100 MHz.
+     - low
+     - Corrected to 7 us at 100 MHz.
+     - document only
+   * - C4
+     - Draining was described as lanes, terminator queue and G0 to G9 empty,
+       which leaves out the ray setup: the last ray of a batch could come out
+       of the setup after the batch-end word.
+     - low
+     - The text names ``march_idle`` (which the RTL uses, ray setup
+       included) and ``path_idle``.
+     - ``batches``, ``workload``
+   * - C5
+     - A core-register write cut off by ``hresetn`` alone had no defined
+       outcome, although the core may already have done it.
+     - low
+     - The interface says that a write that has crossed takes effect and one
+       that has not does not, and that the master must read the register
+       again.
+     - ``reset_fabric`` (accepts either outcome)

@@ -383,14 +383,18 @@ reaction, a level of L leaves L + 6 words of room.
        batch records held (input register and FIFO) are at most 2
    * - brick
      - 8-entry skid buffer
-     - words held (input register and skid buffer) are at most 3
+     - words held (input register and skid buffer) are at most 3; the
+       input register keeps its word while the skid buffer is full, which
+       makes it the ninth place
    * - sample (ours)
      - MLP engine
      - we send at most four words after ``smp_ready`` falls
 
-On the sample link we are the sender and keep the four-word rule: a word
-leaves only while ``smp_ready`` was high in the previous cycle or fewer than
-four words have left since it fell.
+On the sample link we are the sender and keep the four-word rule.
+``smp_ready`` is registered at the port, so the block sees a fall one cycle
+late. It therefore counts every word that has left since the first cycle in
+which ``smp_ready`` was low at the port, the word already committed included,
+and sends no more than four in that run of low cycles.
 
 Register map
 ------------
@@ -513,8 +517,11 @@ AHB-Lite behaviour
   response (``hresp`` = 1 with ``hreadyout`` = 0, then ``hresp`` = 1 with
   ``hreadyout`` = 1). A write is then not done, and an answer from the core
   that arrives later is ignored.
-- While ``hresetn`` is low, ``hreadyout`` is 1, ``hresp`` is 0, ``irq`` is 0
-  and no transfer is taken.
+- From the third ``hclk`` edge after ``hresetn`` falls until the slave takes
+  transfers again, ``hreadyout`` is 1, ``hresp`` is 0, ``irq`` is 0 and no
+  transfer is taken. Before that edge the reset has not yet passed its two
+  flops and the slave runs on, so the AHB master must be reset by the same
+  ``hresetn``.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -582,7 +589,10 @@ the first word of a batch and the MLP engine drops any batch that it had not
 closed. A reset of the core alone leaves the AHB slave running; accesses to
 fabric registers complete as usual and core-register accesses end with
 ERROR. A reset of ``hresetn`` alone leaves the core marching; a
-core-register access in flight is dropped and its answer ignored.
+core-register access in flight is dropped and its answer ignored. A write
+that has crossed to the core before the core side sees the fabric reset
+takes effect; one that has not crossed does not. The master cannot tell
+which, so it must read the register again after the reset.
 
 Because each reset passes two flops of its clock, the block sees a release
 two to three cycles after the port rises. The slave takes AHB transfers from

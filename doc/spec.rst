@@ -199,10 +199,17 @@ is empty, since the FIFO is bypassed then. The latency limit is 12 cycles
 from issue for every sample issued while the MLP engine keeps
 ``smp_ready`` high until the sample has left.
 
-Issue rule. A grant, or a ray-end entry alone, is loaded into G0 only when
-every word in G0 to G9 would still find room in the output FIFO if the link
-held from now on, and the FIFO holds at most one word. The second condition
-keeps the latency limit after a hold ends.
+Issue rule. The output FIFO holds 10 words, enough for every word in G0
+to G8 and the word being issued if the link holds from now on. A grant, or
+a ray-end entry alone, is loaded into G0 only when the words in G1 to G8
+and the FIFO, plus two, less a word that leaves in this cycle, come to at
+most 10, and the FIFO holds at most one word. G0 is always counted as full,
+so the rule reads only the sample path's own registers. At this depth the
+room condition leaves at most nine words ahead of a new sample, and the
+four-word rule can stall the output for two cycles after a hold, so a sample
+leaves at most 12 cycles after issue. With a deeper FIFO the one-word
+condition alone would not keep the limit, since the output can still stall
+in the grant and issue cycles; the depth is part of the bound.
 
 Ray ends. A lane whose ray ends keeps the ray until the terminator queue
 accepts its ID, one lane a cycle, lowest lane first. Only then is the lane
@@ -217,7 +224,9 @@ lane whose ray end the terminator queue takes is freed in a cycle, so each
 lane either holds or takes the state of the lane above: one 2:1 mux level.
 A new ray enters the top lane whenever a lane is free and moves down one lane
 a cycle through free lanes. The flags that free a lane are registered, so
-only the compaction mux and its wires sit in the lane loop.
+only the compaction mux and its wires sit in the lane loop. The registered
+free and take flags move down with the lane state, so a flag always belongs
+to the ray that it was computed for.
 
 Lane state. The exit axis, the exit step and the decision flags for the next
 cycle are computed a cycle ahead and registered. The occupancy bit of the
@@ -271,8 +280,9 @@ order). Its states are: wait for a brick, marching, draining, closing.
   record is waiting.
 - While marching, descriptors are launched into the ray setup until the
   batch's record has arrived and its ray count has been launched.
-- Draining waits until every lane is free, the terminator queue and G0 to G9
-  are empty.
+- Draining waits until the marching core is idle (ray setup, lanes,
+  terminator queue and G0 empty, ``march_idle``) and the sample path is
+  idle (G1 to G9 and the output FIFO empty, ``path_idle``).
 - Closing hands the batch-end word (ray tag, flags of the ray batch and of
   the brick, parity) to the sample sender, and frees the brick when it has
   left. The tag check runs here, when ``CTRL.tag_check`` was 1 at batch start.
@@ -330,8 +340,8 @@ Clocks, resets and test
   flops on one leaf and need no hold buffer (run 002).
 - The first synthesis holds 10,190 ``clk`` flops, of which the ray setup
   pipeline carries 2,510 and the lanes 2,336. Fifteen chains of 600 hold
-  only 9,000, and the port count is fixed, so the chain limit is 700 (70 us
-  of shift per pattern at 10 MHz).
+  only 9,000, and the port count is fixed, so the chain limit is 700 (7 us
+  of shift per pattern at 100 MHz).
 - Clock gates are ``ICGx*_ASAP7_75t_L`` behind the ``vrs_clock_gate``
   wrapper, with the test enable on ``scan_en``. Register groups of 16 or
   more flops with a shared load enable are gated.
