@@ -807,6 +807,73 @@ module vrs_tb;
     play_case(2, 2);
     trivial_batch(8'h78, 150);
     drain("short holds");
+
+    // EXACT HOLDS ON A BUSY GATHER
+    // Holds of 3 to 8 cycles probe the 12-cycle latency limit, which an assertion in the block checks.
+    // Each length is repeated 36 times with 20 to 55 high cycles after it, so the falls meet the
+    // issue pattern at many phases.
+    smp_rx.low_percent = 0;
+    smp_rx.max_run = 1;
+    clocks(8);
+    begin
+      int lengths[$];
+      int gaps[$];
+      int pick;
+      int swap;
+      int batch;
+      int played;
+      int total;
+
+      for (int length = 3; length <= 8; length++)
+        for (int offset = 0; offset < 36; offset++) begin
+          lengths.push_back(length);
+          gaps.push_back(20 + offset);
+        end
+      for (int i = 0; i < lengths.size() - 1; i++) begin
+        pick = $urandom_range(lengths.size() - 1, i);
+        swap = lengths[i];
+        lengths[i] = lengths[pick];
+        lengths[pick] = swap;
+        swap = gaps[i];
+        gaps[i] = gaps[pick];
+        gaps[pick] = swap;
+      end
+      smp_rx.clear_hold_counts();
+      smp_rx.exact_gaps = gaps;
+      smp_rx.exact_lengths = lengths;
+      smp_rx.count_holds = 1;
+
+      // One batch is kept queued behind the one that marches, so the lanes stay full.
+      batch = 3;
+      played = 0;
+      while (smp_rx.exact_lengths.size() > 0 && played < 24) begin
+        play_case(batch, batch);
+        while (!brick_tx.idle()) @(posedge clk);
+        batch = batch == 11 ? 0 : batch + 1;
+        played++;
+      end
+      drain("exact holds");
+      smp_rx.count_holds = 0;
+
+      total = 0;
+      for (int length = 1; length < 16; length++) total += smp_rx.hold_counts[length];
+      note($sformatf("exact holds over %0d batches: %0d in all, shortest high run between them %0d cycles",
+                     played, total, smp_rx.shortest_gap));
+      for (int length = 3; length <= 8; length++)
+        note($sformatf("exact holds of %0d cycles: %0d, %0d of them fell while words streamed", length,
+                       smp_rx.hold_counts[length], smp_rx.streaming_holds[length]));
+      if (smp_rx.exact_lengths.size() > 0)
+        fail($sformatf("%0d exact holds still unplayed after %0d batches", smp_rx.exact_lengths.size(), played));
+      for (int length = 1; length < 16; length++)
+        if ((length < 3 || length > 8) && smp_rx.hold_counts[length] > 0)
+          fail($sformatf("%0d holds of %0d cycles during the exact holds", smp_rx.hold_counts[length], length));
+      for (int length = 3; length <= 8; length++)
+        if (smp_rx.streaming_holds[length] < 30)
+          fail($sformatf("only %0d holds of %0d cycles fell while words streamed, at least 30 are needed",
+                         smp_rx.streaming_holds[length], length));
+      if (smp_rx.shortest_gap < 20)
+        fail($sformatf("only %0d high cycles between two exact holds", smp_rx.shortest_gap));
+    end
     check_quiet_registers("after backpressure");
   endtask
 

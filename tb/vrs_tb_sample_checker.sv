@@ -22,6 +22,14 @@ module vrs_tb_sample_checker (
   bit hold_low;               // smp_ready held low by the test
   int errors;
 
+  // EXACT HOLDS
+  int exact_lengths[$];       // low runs still to drive, in order
+  int exact_gaps[$];          // least high cycles after each of them
+  bit count_holds;            // low runs seen at the port are counted
+  int hold_counts[16];        // by length, longer runs in the last bin
+  int streaming_holds[16];    // of those, runs that fell after eight words in a row
+  int shortest_gap;           // fewest high cycles seen between two counted runs
+
   // EXPECTATIONS
   logic [71:0] items[$];      // kind and payload, each batch closed by its batch-end line
   logic [63:0] end_masks[$];  // batch-end bits compared, one per queued batch
@@ -49,6 +57,13 @@ module vrs_tb_sample_checker (
   bit run_low;
   int low_words;
   int reset_edges;
+  int valid_run;
+  int low_seen;
+  int high_seen;
+  bit fell_streaming;
+  int low_left;
+  int high_left;
+  bit exact_low;
 
   initial begin
     armed = 0;
@@ -72,6 +87,15 @@ module vrs_tb_sample_checker (
     run_low = 0;
     low_words = 0;
     reset_edges = 0;
+    valid_run = 0;
+    low_seen = 0;
+    high_seen = 0;
+    fell_streaming = 0;
+    low_left = 0;
+    high_left = 0;
+    exact_low = 0;
+    count_holds = 0;
+    clear_hold_counts();
     smp_ready = 1;
     for (int i = 0; i < 256; i++) begin
       next_item[i] = -1;
@@ -115,6 +139,14 @@ module vrs_tb_sample_checker (
       next_item[i] = -1;
       last_step[i] = -1;
     end
+  endtask
+
+  task automatic clear_hold_counts();
+    for (int i = 0; i < 16; i++) begin
+      hold_counts[i] = 0;
+      streaming_holds[i] = 0;
+    end
+    shortest_gap = 1 << 30;
   endtask
 
   task automatic clear_counts();
@@ -265,13 +297,45 @@ module vrs_tb_sample_checker (
       end
     end
 
+    // measure low runs at the port
+    if (smp_ready === 1'b0) begin
+      if (low_seen == 0) begin
+        fell_streaming = valid_run >= 8;
+        if (count_holds && high_seen < shortest_gap) shortest_gap = high_seen;
+      end
+      low_seen++;
+      high_seen = 0;
+    end else begin
+      if (low_seen > 0 && count_holds) begin
+        hold_counts[low_seen < 15 ? low_seen : 15]++;
+        if (fell_streaming) streaming_holds[low_seen < 15 ? low_seen : 15]++;
+      end
+      low_seen = 0;
+      high_seen++;
+    end
+    valid_run = smp_valid === 1'b1 ? valid_run + 1 : 0;
+
     // drive smp_ready
     if (run_left == 0) begin
       run_low = low_percent > 0 && $urandom_range(99) < low_percent;
       run_left = $urandom_range(max_run > 1 ? max_run : 1, 1);
     end
     run_left--;
-    smp_ready <= !(hold_low || run_low);
+
+    // A scheduled hold falls only while words stream, so that the gather is issuing when it starts.
+    exact_low = 0;
+    if (low_left > 0) begin
+      low_left--;
+      exact_low = 1;
+    end else if (exact_lengths.size() > 0) begin
+      if (high_left > 0) high_left--;
+      else if (valid_run >= 8) begin
+        low_left = exact_lengths.pop_front() - 1;
+        high_left = exact_gaps.pop_front();
+        exact_low = 1;
+      end
+    end
+    smp_ready <= !(hold_low || run_low || exact_low);
   end
 
 endmodule
