@@ -163,6 +163,18 @@ runs are named by their ``+test`` argument.
        sets the clock.
      - floorplan and scan check in CI (``make check-floorplan``); scan shift
        simulation of the routed netlist
+   * - C1
+     - The pipeline is full and issuing when ``smp_ready`` falls for exactly
+       six cycles. The output stalls in the grant and issue cycles of a new
+       sample, so with a FIFO deeper than the issue rule assumes the sample
+       leaves 13 cycles after issue.
+     - medium
+     - The FIFO depth (10) is now part of the rule and of its bound: at that
+       depth at most nine words lie ahead of a new sample and the four-word
+       rule stalls the output for at most two cycles, which gives 12. The
+       four-word rule is written for a registered ``smp_ready``.
+     - ``backpressure`` (36 holds each of 3 to 8 cycles on a busy gather;
+       the RTL's latency assertion holds)
    * - C2
      - With the reset taken through two flops, a core-register read that
        waits when ``hresetn`` falls keeps ``hreadyout`` low, and an address
