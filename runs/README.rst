@@ -133,3 +133,14 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 0
      - 48,955
      - 7,731
+   * - 009
+     - 6090d35, clean checkout
+     - 7
+     - make signoff, PASS
+     - +26.9
+     - 0
+     - +6.8
+     - 4
+     - 0
+     - 48,955
+     - 7,731
