@@ -72,6 +72,12 @@ macro_mw = { fakeram7_256x32 = 2.0, fakeregfile_128x64 = 2.0 }
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# OUTLINE, FIXED AT RTL FREEZE
+# 48% starting utilization at 4:1 gives the 292.700 x 76.175 um die (22,296.4 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 22297
+
 # THROUGHPUT
 [[goal]]
 figure = "bench_samples_per_cycle"
