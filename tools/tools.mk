@@ -1,6 +1,9 @@
 # SYNTHESIS
 SYNTH_RUN = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 
+# Cell count and the proof of the registers that synthesis kept
+SYNTH_SUMMARY = grep -h "FLOW-040\|PROOF-001"
+
 # PLACE AND ROUTE
 # The router takes OpenROAD's command line and Tcl, so the stock flow runs on it unchanged.
 PNR_EXE := $(shell command -v laypnr)
