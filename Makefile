@@ -82,7 +82,7 @@ $(NETLIST): $(STAMPS)/synth
 	@test -n "$(RTL_FILES)" || { echo "no RTL files"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) $(SYNTH_DIR) > $(SYNTH_DIR).log 2>&1 || { tail -20 $(SYNTH_DIR).log; exit 1; }
-	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR).log
+	@$(SYNTH_SUMMARY) $(SYNTH_DIR).log
 	@mkdir -p $(BUILD)/results
 	cp $@ $(BUILD)/results/1_synth.v
 

@@ -17,9 +17,12 @@ the same checkout, updated to that commit, went on from the views (13
 minutes). Our own checks::
 
     checks: all passed, see .../signoff-checks/func.rpt      (also shift, flow)
-    [eqcheck] Verdict: EQUIVALENT (exit 0) ...
     scan_shift: all 16 chains shift, log in build/flow/scan-shift/scan_shift.log
     reset_check: release both: 12 passed, 0 failed           (rst_n alone 8, hresetn alone 12)
+
+The equivalence check proved the final netlist equal to the RTL, with
+``scan_en`` held at 0 (exit 0; its verdict line is quoted in
+``tools/README.rst``).
 
 Sign-off's verdict, with its notes left out::
 
