@@ -226,7 +226,25 @@ $(BUILD)/pictures/placed.png: $(PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_OUT=$(abspath $@) \
 	  $(ORFS) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=picture
 
-pictures: $(BUILD)/pictures/placed.png
+# The unit picture is labelled in OpenROAD's Python and drawn with KLayout's, which the platform's Python
+# holds. OpenROAD writes the routed picture in full colour, so it is cut to a palette to stay small.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_DIR = $(BUILD)/pictures
+
+$(PICTURE_DIR)/units.json: $(RESULTS)/6_final.gds scripts/unit_picture.py scripts/layout_db.py
+	@mkdir -p $(@D)
+	$(OPENROAD) -python -exit scripts/unit_picture.py --def $(RESULTS)/6_final.def --out $@ | tee $(@D)/units.log
+
+$(PICTURE_DIR)/layout_units.png: $(PICTURE_DIR)/units.json scripts/unit_picture_draw.py
+	$(KLAYOUT_PYTHON) scripts/unit_picture_draw.py $< --out $@
+
+$(PICTURE_DIR)/layout_routed.png: $(RESULTS)/6_final.gds scripts/routed_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(abspath $(RESULTS)/6_final.def) \
+	  PICTURE_OUT=$(abspath $(@:.png=_rgb.png)) $(OPENROAD) -no_init -exit scripts/routed_picture.tcl
+	magick $(@:.png=_rgb.png) +dither -colors 64 PNG8:$@
+
+pictures: $(BUILD)/pictures/placed.png $(PICTURE_DIR)/layout_units.png $(PICTURE_DIR)/layout_routed.png
 
 # CI: SYNTHESIS TO GLOBAL PLACEMENT
 CI_DIR = $(BUILD)/ci
