@@ -17,6 +17,7 @@ ORFS_DIR  = $(BUILD)/orfs
 RESULTS   = $(ORFS_DIR)/results/asap7/$(DESIGN)/base
 REPORTS   = $(ORFS_DIR)/reports/asap7/$(DESIGN)/base
 STAMPS    = $(BUILD)/stamps
+VIEWS     = $(BUILD)/views
 FLOW_SDC  = $(BUILD)/constraints/flow.sdc
 
 SCAN_INSERT_TCL ?= flow/scan_insert.tcl
@@ -34,7 +35,7 @@ include tools/tools.mk
 include tools/scan_shift.mk
 include tools/reset_check.mk
 
-.PHONY: all synth floorplan place cts route final eco views hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
+.PHONY: all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
 all: route
 
@@ -185,28 +186,108 @@ $(ECO_DIR)/$(DESIGN).odb: $(STAMPS)/eco
 eco: $(ECO_DIR)/$(DESIGN).odb
 
 # HAND-OFF VIEWS
-# Each view is written in a session of its own; the Liberty views read the SDC without its drivers.
-VIEWS = $(BUILD)/views
-VIEW_SDC = $(VIEWS)/$(DESIGN).sdc
-VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib \
-  $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef
+# Each view is written in a session of its own. One extraction serves every corner, as at sign-off. The
+# SDCs are the modes' own with the port budgets resolved on this layout; the Liberty views are timed from
+# the functional one without its drivers, which the chip's own drivers replace.
+VIEW_MODES = func shift
+VIEW_CORNERS = ss ff
+VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode).sdc) \
+  $(VIEWS)/scan_chains.json
+VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl)
+flow_corner_ss = slow
+flow_corner_ff = fast
 
-$(VIEW_SDC): $(RESULTS)/6_final.gds
+$(STAMPS)/views: $(RESULTS)/6_final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc FORCE
+	$(call stamp)
+
+$(VIEWS)/$(DESIGN).gds: $(STAMPS)/views
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $@
+	cp $(RESULTS)/6_final.gds $@
 
-$(VIEWS)/$(DESIGN).gds: $(RESULTS)/6_final.gds
+$(VIEWS)/scan_chains.json: $(STAMPS)/views
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(RESULTS)/scan_chains.json $@
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef: $(VIEWS)/%: $(VIEW_SDC) flow/views.tcl
-	VIEW=$(suffix $*) VIEW_OUT=$(abspath $@) VIEW_SDC=$(abspath $(VIEW_SDC)) $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=view_$(notdir $@)
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v: $(VIEWS)/%: $(STAMPS)/views
+	@mkdir -p $(@D)
+	VIEW=$(suffix $*) VIEW_OUT=$(abspath $@) $(VIEW_RUN) RUN_LOG_NAME_STEM=view_$(notdir $@)
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_SDC) flow/views.tcl
-	VIEW=.lib VIEW_CORNER=$* VIEW_OUT=$(abspath $@) VIEW_SDC=$(abspath $(VIEW_SDC)) \
-	  $(ORFS) CORNERS=$* run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=view_$(notdir $@)
+# The router's own extraction gave 10% more wire capacitance than sign-off's (tools/README.rst), so the
+# parasitics and everything timed from them come from OpenROAD reading the final DEF.
+PARASITIC_VIEW_RUN = VIEW_DEF=$(abspath $(RESULTS)/6_final.def) $(ORFS) OPENROAD_EXE=$(OPENROAD)
 
-views: $(VIEW_FILES) $(VIEW_SDC)
+$(VIEWS)/$(DESIGN).spef: $(STAMPS)/views
+	@mkdir -p $(@D)
+	VIEW=.spef VIEW_OUT=$(abspath $@) $(PARASITIC_VIEW_RUN) run RUN_SCRIPT=$(abspath flow/views.tcl) \
+	  RUN_LOG_NAME_STEM=view_$(notdir $@)
+
+$(VIEWS)/%.sdc: $(VIEWS)/$(DESIGN).spef
+	VIEW=.sdc VIEW_OUT=$(abspath $@) VIEW_SDC=$(abspath constraints/$*.sdc) VIEW_SPEF=$(abspath $(VIEWS)/$(DESIGN).spef) \
+	  $(PARASITIC_VIEW_RUN) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=view_$(notdir $@)
+
+# The Liberty views are timed without drivers, and with the budgets counted from the clock pins, so that the
+# derate share of each port leaves out that of the reference register's clock.
+$(VIEWS)/liberty.sdc: $(VIEWS)/func.sdc
+	grep -v '^set_driving_cell' $< | sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' > $@
+	@! grep -q reference_pin $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/liberty.sdc $(VIEWS)/$(DESIGN).spef
+	VIEW=.lib VIEW_CORNER=$(flow_corner_$*) VIEW_LIBRARY=$* VIEW_OUT=$(abspath $@) VIEW_SDC=$(abspath $<) \
+	  VIEW_SPEF=$(abspath $(VIEWS)/$(DESIGN).spef) $(PARASITIC_VIEW_RUN) CORNERS=$(flow_corner_$*) \
+	  run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=view_$(notdir $@)
+
+views: $(VIEW_FILES)
+
+# The abstract and the timing views of a release are committed; sign-off holds them to the ones built.
+RELEASE_VIEWS = $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib)
+
+release-views: $(addprefix $(VIEWS)/,$(RELEASE_VIEWS))
+	@mkdir -p views
+	cp $^ views/
+
+# VIEW CHECK
+# A context of our own places the block from its LEF and times it from each Liberty view with the functional
+# budgets, driver and load. Every port's setup and hold slack must match the block's own at that corner.
+VIEW_CHECK_DIR ?= $(BUILD)/view-check
+VIEW_CHECK_CORNERS = ss ff
+VIEW_CHECK_TOLERANCE = 8
+VIEW_CHECK_NETLIST = $(VIEW_CHECK_DIR)/$(DESIGN)_context.v
+view_check_library_ss = SS
+view_check_library_ff = FF
+
+$(VIEW_CHECK_NETLIST): $(VIEWS)/$(DESIGN).lef tests/context/top_netlist.py
+	@mkdir -p $(@D)
+	python3 tests/context/top_netlist.py --lef $< --cell $(DESIGN) --top $(DESIGN)_context --out $@
+
+# Besides the slack, the block's session writes the clock arrival at each reference pin for the context.
+$(VIEW_CHECK_DIR)/block_%.tsv $(VIEW_CHECK_DIR)/reference_%.tsv: $(RESULTS)/6_final.def $(VIEWS)/$(DESIGN).spef \
+  constraints/func.sdc tests/context/block_slack.tcl tests/context/port_slack.tcl
+	@mkdir -p $(@D)
+	BLOCK_DEF=$(RESULTS)/6_final.def BLOCK_SPEF=$(VIEWS)/$(DESIGN).spef BLOCK_SDC=constraints/func.sdc \
+	  BLOCK_CORNER=$(view_check_library_$*) PLATFORM_DIR=$(PLATFORM_DIR) SLACK_OUT=$(VIEW_CHECK_DIR)/block_$*.tsv.tmp \
+	  ARRIVAL_OUT=$(VIEW_CHECK_DIR)/reference_$*.tsv.tmp \
+	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit tests/context/block_slack.tcl > $(VIEW_CHECK_DIR)/block_$*.log 2>&1 \
+	  || { tail -5 $(VIEW_CHECK_DIR)/block_$*.log; exit 1; }
+	mv $(VIEW_CHECK_DIR)/reference_$*.tsv.tmp $(VIEW_CHECK_DIR)/reference_$*.tsv
+	mv $(VIEW_CHECK_DIR)/block_$*.tsv.tmp $(VIEW_CHECK_DIR)/block_$*.tsv
+
+$(VIEW_CHECK_DIR)/context_%.tsv: $(VIEW_CHECK_NETLIST) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_%.lib \
+  $(VIEW_CHECK_DIR)/reference_%.tsv tests/context/context_slack.tcl tests/context/context.sdc tests/context/port_slack.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) CONTEXT_CORNER=$(view_check_library_$*) BLOCK_LEF=$(VIEWS)/$(DESIGN).lef \
+	  BLOCK_LIB=$(VIEWS)/$(DESIGN)_$*.lib CONTEXT_NETLIST=$(VIEW_CHECK_NETLIST) \
+	  REFERENCE_ARRIVAL=$(VIEW_CHECK_DIR)/reference_$*.tsv SLACK_OUT=$@.tmp \
+	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit tests/context/context_slack.tcl > $(VIEW_CHECK_DIR)/context_$*.log 2>&1 \
+	  || { tail -5 $(VIEW_CHECK_DIR)/context_$*.log; exit 1; }
+	mv $@.tmp $@
+
+VIEW_CHECK_TABLES = $(foreach corner,$(VIEW_CHECK_CORNERS),$(addprefix $(VIEW_CHECK_DIR)/,block_$(corner).tsv \
+  reference_$(corner).tsv context_$(corner).tsv))
+
+view-check: $(VIEW_CHECK_TABLES)
+	python3 tests/context/compare_slack.py --tolerance $(VIEW_CHECK_TOLERANCE) \
+	  $(foreach corner,$(VIEW_CHECK_CORNERS),--pair $(view_check_library_$(corner)) \
+	  $(VIEW_CHECK_DIR)/block_$(corner).tsv $(VIEW_CHECK_DIR)/context_$(corner).tsv) | tee $(VIEW_CHECK_DIR)/compare.log
 
 # HOLD REPORT
 # Hold buffers by the pins that they serve, scan links by the clock leaves of their flops, and hold slack

@@ -3,11 +3,33 @@ design = "design.json"
 
 [vars]
 results = "build/flow/results"
+views = "build/flow/views"
+power_corner = "TT"
 
 [files]
 synth = "$results/1_synth.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
+
+# POWER
+# Sign-off judges the drop at the typical corner; -D power_corner=SS gives the slow corner's power for the
+# integration notes.
+[power]
+corner = "$power_corner"
+
+# HAND-OFF VIEWS
+# The committed abstract and timing views, made by make views and copied by make release-views
+[[rebuilt]]
+committed = "views/vrs_sampler.lef"
+built = "$views/vrs_sampler.lef"
+
+[[rebuilt]]
+committed = "views/vrs_sampler_ss.lib"
+built = "$views/vrs_sampler_ss.lib"
+
+[[rebuilt]]
+committed = "views/vrs_sampler_ff.lib"
+built = "$views/vrs_sampler_ff.lib"
 
 # MODES
 [[mode]]
