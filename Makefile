@@ -167,23 +167,34 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final
 final: $(RESULTS)/6_final.gds
 
 # ECO
-# One round of timing repair on the routed block, with signoff's parasitics where a run has left them.
-ECO_DIR = $(BUILD)/eco
-ECO_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+# One round of timing repair on the routed block, from the views' parasitics. The patched layout is a flow
+# variant of its own, whose final report and GDS merge the flow runs as for the base layout. Sign-off reads
+# it with -D results=$(ECO_RESULTS).
+ECO_VARIANT = eco
+ECO_DIR = $(ORFS_DIR)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
+ECO_RESULTS = $(BUILD)/eco-results
 
-$(STAMPS)/eco: $(RESULTS)/6_final.gds flow/eco.tcl $(FLOW_COMMON) FORCE
+$(STAMPS)/eco: $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).spef flow/eco.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
 
-$(ECO_DIR)/$(DESIGN).odb: $(STAMPS)/eco
+$(ECO_DIR)/6_1_fill.odb: $(STAMPS)/eco
 	@mkdir -p $(@D)
-	ECO_OUT=$(abspath $(ECO_DIR)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco
+	ECO_OUT=$(abspath $(ECO_DIR)) ECO_SPEF=$(abspath $(VIEWS)/$(DESIGN).spef) \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco
 	@count=$$(grep -c '^violation type' $(ECO_DIR)/drc.rpt || true); \
 	if [ "$$count" != 0 ]; then \
-	  mv $@ $(ECO_DIR)/$(DESIGN)-failed.odb; \
+	  mv $@ $(ECO_DIR)/6_1_fill-failed.odb; \
 	  echo "eco: $${count:-unknown number of} violations left, see $(ECO_DIR)/drc.rpt"; exit 1; \
 	fi
 
-eco: $(ECO_DIR)/$(DESIGN).odb
+$(ECO_RESULTS)/6_final.gds: $(ECO_DIR)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	@mkdir -p $(@D)
+	cp $(NETLIST) $(@D)/1_synth.v
+	cp $(addprefix $(ECO_DIR)/6_final.,odb def gds v) $(@D)/
+	cp $(ECO_DIR)/6_1_fill.sdc $(@D)/6_final.sdc
+
+eco: $(ECO_RESULTS)/6_final.gds
 
 # HAND-OFF VIEWS
 # Each view is written in a session of its own. One extraction serves every corner, as at sign-off. The

@@ -3,14 +3,8 @@ load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 
 # PARASITICS
-# Signoff's extraction is read where a run has left it (one SPEF a corner), else the router's own.
-set spefs [dict create slow [glob -nocomplain $::env(ECO_SPEF_DIR)/*SS*.spef] fast [glob -nocomplain $::env(ECO_SPEF_DIR)/*FF*.spef]]
-if {[llength [dict get $spefs slow]] == 1 && [llength [dict get $spefs fast]] == 1} {
-  dict for {corner file} $spefs { read_spef -corner $corner $file }
-} else {
-  puts "eco: no signoff parasitics in $::env(ECO_SPEF_DIR), extracting"
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-}
+# The views' extraction equals sign-off's, so the repair starts from the slacks that sign-off reads.
+read_spef $::env(ECO_SPEF)
 report_worst_slack -max
 report_worst_slack -min
 
@@ -21,7 +15,9 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
+report_worst_slack -max
+report_worst_slack -min
 
 # Cells that the repair left alone are locked while the new and resized ones are legalized.
 set locked {}
@@ -58,6 +54,6 @@ detailed_route -output_drc $::env(ECO_OUT)/drc.rpt -or_seed $::env(OR_SEED)
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-write_db $::env(ECO_OUT)/$::env(DESIGN_NAME).odb
-write_def $::env(ECO_OUT)/$::env(DESIGN_NAME).def
-write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)] $::env(ECO_OUT)/$::env(DESIGN_NAME).v
+# The flow's final report and GDS merge take the patched layout from here.
+write_db $::env(ECO_OUT)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(ECO_OUT)/6_1_fill.sdc
