@@ -300,6 +300,22 @@ view-check: $(VIEW_CHECK_TABLES)
 	  $(foreach corner,$(VIEW_CHECK_CORNERS),--pair $(view_check_library_$(corner)) \
 	  $(VIEW_CHECK_DIR)/block_$(corner).tsv $(VIEW_CHECK_DIR)/context_$(corner).tsv) | tee $(VIEW_CHECK_DIR)/compare.log
 
+# CLOSURE REPORT
+# Margins by path class, hold near zero, the clock tree and the macro clocks, for each mode at each corner.
+CLOSURE_DIR = $(BUILD)/closure
+CLOSURE_LOGS = $(foreach mode,$(VIEW_MODES),$(foreach corner,SS TT FF,$(CLOSURE_DIR)/$(mode)_$(corner).log))
+
+$(CLOSURE_DIR)/%.log: $(VIEWS)/$(DESIGN).spef scripts/closure_report.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	CLOSURE_DEF=$(RESULTS)/6_final.def CLOSURE_SPEF=$< CLOSURE_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc \
+	  CLOSURE_MODE=$(word 1,$(subst _, ,$*)) CLOSURE_CORNER=$(word 2,$(subst _, ,$*)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/closure_report.tcl > $@.tmp 2>&1 || { tail -5 $@.tmp; exit 1; }
+	@grep -q '^CLOSURE END' $@.tmp || { echo "$*: the report did not finish"; exit 1; }
+	mv $@.tmp $@
+
+closure-report: $(CLOSURE_LOGS)
+	@grep -h '^CLOSURE\|^setup\|^hold\|^clock\|^skew\|^macro' $^ | grep -v '^CLOSURE END'
+
 # HOLD REPORT
 # Hold buffers by the pins that they serve, scan links by the clock leaves of their flops, and hold slack
 # with the buffers taken out (in the report's session only).
