@@ -526,6 +526,20 @@ sit in the south band beside the centre. Each bank group reduces its four
 corners to one value per channel, so only 2 x 32 bits cross to the z-lerp.
 The region widths are set from each unit's area after the first synthesis.
 
+.. image:: layout_units.png
+   :alt: routed block, standard cells coloured by unit
+
+The routed block, with each standard cell coloured by its unit
+(``scripts/unit_picture.py``, which gives generated gates the unit of the
+registers that they feed), follows the first cut with three differences.
+The brick receiver and its skid buffer lie north of the lanes, under the
+brick pins, rather than in the south band. The z-lerp, the output FIFO and
+the sample sender lie in the south-west, between bank group W and the
+lanes. The queue and setup logic fills the south band from the centre to
+the east edge, and the batch FIFO sits beside bank group W. None of these
+placements made a path critical (run 011). The routed picture with its
+wires is ``layout_routed.png``.
+
 Power
 -----
 
