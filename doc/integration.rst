@@ -9,12 +9,15 @@ chip. The ports, link formats and registers are in the interface note.
 
 The die is 292.700 x 76.175 um (22,297 um2), long axis east-west, with the
 core about 2 um inside it on every side. The outline was fixed at the RTL
-freeze.
+freeze. Every figure below comes from the signed-off layout of release 1.0
+(run 014), which is the layout of runs 007 to 012 byte for byte.
 
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/views/``:
+``make views`` writes the hand-off views under ``build/flow/views/``. The
+LEF abstract and the two Liberty views are also committed under ``views/``
+as generated files, and sign-off holds them to the ones just built.
 
 .. list-table::
    :header-rows: 1
@@ -27,67 +30,212 @@ Views
      - cells and macros merged
    * - abstract
      - ``vrs_sampler.lef``
-     - pins, obstructions on M1 to M7, supply pins on M9
+     - pins, supply straps and obstructions (see Abstract)
    * - timing
      - ``vrs_sampler_ss.lib``, ``vrs_sampler_ff.lib``
-     - each written in a session of its own, from an SDC without
-       ``set_driving_cell``
+     - functional mode, one corner a session, propagated clocks
    * - netlist
      - ``vrs_sampler.v``
-     - final, with scan stitched
+     - final, with scan stitched, without taps and fill
    * - parasitics
-     - ``vrs_sampler_ss.spef``, ``vrs_sampler_ff.spef``
-     -
+     - ``vrs_sampler.spef``
+     - one extraction serves SS, TT and FF
    * - constraints
      - ``func.sdc``, ``shift.sdc``
-     - as used at sign-off
+     - the modes as signed off, port budgets resolved on this layout
+   * - scan chains
+     - ``scan_chains.json``
+     - every chain's ports, flops in shift order and polarity
+
+The ASAP7 extraction rules have one RC corner, and sign-off extracts the
+block once for all three corners, so a single SPEF is delivered. It equals
+sign-off's extraction apart from its header.
+
+The SDCs are the block's own constraint files with the port budgets fixed
+to one register clock pin near the mean clock arrival of this layout, so
+that they source no script. The Liberty views are timed from the
+functional SDC without its ``set_driving_cell`` lines, since the chip's own
+drivers replace them. Each view holds the clock insertion of its corner as
+the clock pin's clock tree path arcs. The scan controls are held at 0 in
+that mode, so ``scan_en`` and ``scan_mode`` carry no arcs.
+
+The model writer leaves the OCV derates out of its arcs, so the view
+writer adds the share of the block's derates to every arc (run 012). The
+clock-to-output arcs hold the late delay. For early analysis the chip must
+derate the block's cell delay as each view's second line says (0.8386 at
+SS, 0.8440 at FF), for example
+``set_timing_derate -early -cell_delay 0.8386 [get_cells u_sampler]``.
+The arcs assume a sharp clock edge at ``clk`` and ``hclk``. The block's
+own timing drove them from a ``BUFx2_ASAP7_75t_L``, which makes the
+``hclk`` ports up to 7.7 ps worse at SS than the view shows, so the chip's
+clock edge at ``hclk`` (4.95 fF) must be no slower than that buffer's.
 
 The SRAM macros have a typical Liberty view only. Every timing and power
 figure of the block that includes them is an estimate, with a 10% derate on
 the macros.
 
+We read the views back once in a context of our own, which places the
+block from its LEF and times it from each Liberty with the functional port
+budgets, driver and load (run 012, ``make view-check``). The link inputs
+agree with the block's own timing within 5.6 ps at SS and 2.1 ps at FF;
+the outputs are pessimistic in the view by up to 14.8 ps.
+
+Supply and power
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - supply nets
+     - ``VDD``, ``VSS``; 0.70 V at TT, 0.63 V at SS, 0.77 V at FF
+   * - pins
+     - M9 straps running north-south over the core, 1.6 um wide, from
+       y = 2.151 to 73.989 um
+   * - strap pitch
+     - 21.6 um for each net; ``VSS`` at x = 5.252 um (left edge), ``VDD`` at
+       x = 16.052 um, then alternating every 10.8 um (14 ``VSS``, 13 ``VDD``)
+   * - power at the workload, TT
+     - 65.2 mW, of which 53.6 mW in the ten macros (their Liberty power and
+       the 2 mW each that the specification adds)
+   * - power at the workload, SS
+     - 63.5 mW, of which 53.6 mW in the macros
+   * - static drop of the block
+     - 2.15% of the supply at TT (15.0 mV), 2.48% at SS (15.6 mV), fed
+       from every M9 strap
+
+The specification allows 3% of static drop on each rail from the chip's
+supply to the cells. The block takes 2.15% of it at TT, the corner at which
+sign-off judges it, so 0.85% is left to the chip grid down to the M9
+straps; at SS the block takes 2.48% and leaves 0.52%. The SS figures come
+from a run of sign-off's power and drop checks at the slow corner on the
+same layout (run 010). The chip grid lands on the straps with the
+same width, pitch and offset; the block's M8 straps run east-west under
+them at a 10.8 um pitch.
+
+Clocks
+------
+
+``clk`` is 1.0 GHz and ``hclk`` 500 MHz, asynchronous to each other. The
+block's port budgets count from the mean clock arrival at its registers, so
+a chip tree balanced to that mean gives the budgets as specified. The mean
+insertion from each clock pin to the registers, midway between early and
+late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 276.9
+     - 207.7
+     - 168.0
+   * - ``hclk``
+     - 49.9
+     - 36.1
+     - 28.2
+
+The macros' clocks leave the tree two or three levels above the registers,
+so that their inputs meet hold without buffers: at SS the macros are
+clocked 31 to 74 ps ahead of the mean register arrival (run 011). They are
+no sinks of the mean.
+
 Pins
 ----
 
-- North edge: the ray link over the east end of the block, the brick link
-  over the centre. Input delay 400 ps, output delay 450 ps against
-  ``clk``.
-- South edge: the sample link below the centre. Output delay 450 ps, input
-  delay 400 ps against ``clk``.
-- West edge: ``clk``, ``hclk``, the resets, AHB-Lite (1.0 ns in and out
-  against ``hclk``) and the scan ports.
-- Budgets count from the mean clock arrival at the block's registers, so
-  the block's insertion delay cancels against a chip tree balanced to that
-  mean. Every port is registered at the boundary.
-- Each port is timed with a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load.
-- Signals use M1 to M7. M8 and M9 carry the block grid; the supply pins are
-  the M9 straps, where the chip grid lands.
+.. list-table::
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - Group
+     - Edge and layer
+     - Position (um)
+   * - ``clk``, ``hclk``, ``rst_n``, ``hresetn``
+     - west, M4
+     - y = 58.380, 68.748, 68.652, 69.804
+   * - AHB-Lite and ``irq``
+     - west, M4
+     - y = 62.2 to 74.1
+   * - ``scan_in``, ``scan_en``, ``scan_out``, ``scan_mode``
+     - west, M4
+     - y = 2.0 to 3.5, 38.124, 35.1 to 40.7, 69.324
+   * - brick link
+     - north, M5
+     - x = 88.2 to 121.2
+   * - ray link
+     - north, M5
+     - x = 266.7 to 279.3
+   * - sample link
+     - south, M5
+     - x = 88.2 to 94.8
 
-- ``clk`` is 1.0 GHz and ``hclk`` 500 MHz, asynchronous to each other.
+Pins are 0.084 x 0.024 um on the die edge. Signals use M1 to M7 inside the
+block.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+   * - ray, brick and sample links
+     - ``clk``
+     - 0 to 400
+     - 0 to 450
+   * - AHB-Lite and ``irq``
+     - ``hclk``
+     - 0 to 1000
+     - 0 to 1000
+
+Every port was closed with a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load.
+Every port is registered at the boundary. The specification lets inputs change from
+50 ps after the edge; the block is closed for hold from 0 ps.
+
+Abstract
+--------
+
+The abstract blocks M1 to M7 over the whole die, so the chip routes no
+signal over the block. M8 is blocked strap by strap and M9 carries only the
+supply pins, so the chip grid can continue over the block between the
+straps. The well and threshold layers are blocked over the whole die.
+
+Resets
+------
+
 - ``rst_n`` and ``hresetn`` may be asserted and released at any time; the
-  block synchronizes both edges. Hold each low for at least the minimum of
-  the interface note (Resets).
+  block synchronizes both edges. Hold ``rst_n`` low for at least 32 ``clk``
+  and 16 ``hclk`` cycles, and ``hresetn`` for at least 16 ``hclk`` and 32
+  ``clk`` cycles (interface note, Resets).
 - ``rst_n`` is the cluster reset: the ray scheduler, the brick cache and the
   MLP engine must be reset with it. The links are paired by batch order
   alone, so a neighbour that kept running across a core reset would leave
   the ray and brick batches paired off by one.
 - ``scan_mode`` and ``scan_en`` are 0 in functional use.
+- Both resets are asynchronous at the pins. Inside the block their paths
+  are bounded by a maximum delay of 1 ns from the pin, clock latency left
+  out, with no hold requirement. The views' reset arcs carry the clock
+  latency and are up to 43 ps looser than that bound, so the chip should
+  time the resets as asynchronous inputs rather than from the arcs.
 
 Scan
 ----
 
 Sixteen chains with mux-D flops: chains 0 to 14 on ``clk`` and chain 15 on
-``hclk``, at most 700 flops each. Shift runs at 10 MHz with both clocks at
-10 ns and ``scan_mode`` = ``scan_en`` = 1, with 3 ns budgets on every port.
-The chain list with lengths and polarity is written by the flow.
+``hclk``, at most 700 flops each. Shift runs at 100 MHz, with both clocks
+at 10 ns and ``scan_mode`` = ``scan_en`` = 1. The flow writes the chain
+list with each chain's ports, flops in shift order and polarity to
+``scan_chains.json`` in the flow's results, and ``make views`` copies it to
+the views.
 
-Power
------
-
-Static drop on each rail must stay within 3% of the supply, computed with
-2 mW added for each SRAM macro. In a hierarchy the drop of the block and of
-the chip grid above it add, so the chip's share and the block's share
-together must stay within the specification's figure.
+The shift mode is handed over as the budgets it was closed with, not as a
+Liberty view: 3 ns of input and output delay on every port against either
+clock, from a ``BUFx2_ASAP7_75t_L`` driver into a 5 fF load, as in
+``shift.sdc``. Sign-off met these at every corner with 274 ps of setup
+slack at SS. The tester holds both resets inactive while shifting.

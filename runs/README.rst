@@ -144,3 +144,47 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 0
      - 48,955
      - 7,731
+   * - 010
+     - 8a0e9b2, clean checkout
+     - 7
+     - make signoff, outline goal, PASS
+     - +26.9
+     - 0
+     - +6.8
+     - 4
+     - 0
+     - 48,955
+     - 7,731
+   * - 011
+     - run 010 layout
+     - 7
+     - closure report
+     - +26.9
+     - 0
+     - +6.8
+     - 4
+     -
+     - 48,955
+     - 7,731
+   * - 012
+     - run 010 views
+     - 7
+     - views read back
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 013
+     - run 010 layout, ECO round
+     - 7
+     - sign-off of the layout checks, PASS but goals (bench left out)
+     - +26.9
+     - 0
+     - +8.6
+     -
+     - 0
+     - 49,002
+     - 7,733
