@@ -194,8 +194,10 @@ Port timing
      - 0 to 1000
      - 0 to 1000
 
-Every port was closed with a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load.
-Every port is registered at the boundary. The specification lets inputs change from
+Every port was closed with a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load,
+which gave input transitions of at most 17.6 ps at SS (9.5 ps at FF) and
+output transitions of at most 136 ps at SS (110 ps at FF, ``ray_ready``)
+(run 011). Every port is registered at the boundary. The specification lets inputs change from
 50 ps after the edge; the block is closed for hold from 0 ps.
 
 Abstract

@@ -336,6 +336,23 @@ The worst VDD spot lies at the north edge in the channel between the two
 queue register files, and the worst VSS spot on the high register file. The
 drop has 0.85 points of margin to the 3% limit.
 
+Port transitions
+----------------
+
+The report also gives the worst transition at the ports with the SDC's
+drivers and loads (added after the release commit, and run on the same
+layout)::
+
+    CLOSURE mode func corner SS
+    port transition, input: worst 17.6 ps at smp_ready
+    port transition, output: worst 136.0 ps at ray_ready
+    CLOSURE mode func corner FF
+    port transition, input: worst 9.5 ps at smp_ready
+    port transition, output: worst 110.0 ps at ray_ready
+
+``ray_ready`` is the slowest output because its driver sits 14 fF of wire
+from the pin.
+
 With the period cut by 10%
 --------------------------
 

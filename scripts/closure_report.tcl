@@ -249,4 +249,24 @@ foreach entry $macro_pins {
   puts [format "macro clock %-48s %6.1f ps, %+6.1f ps against the %s registers, slew %.1f ps" $pin $arrival \
     [expr {$arrival - [dict get $means $clock]}] $clock $slew]
 }
+# PORT TRANSITIONS
+# The transition at each port with the SDC's drivers and loads, clocks aside.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+foreach direction {input output} {
+  set worst 0.0
+  set worst_port ""
+  foreach port [get_ports -filter "direction == $direction"] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports || $name in {VDD VSS}} continue
+    set slew [get_property $port slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+      set worst_port $name
+    }
+  }
+  puts [format "port transition, %s: worst %.1f ps at %s" $direction $worst $worst_port]
+}
 puts "CLOSURE END"
