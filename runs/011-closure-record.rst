@@ -309,10 +309,10 @@ clock check, which counts the registers, passed.
 Global route and static drop
 ----------------------------
 
-The global router ended with four overflows, one track each::
-
-    [INFO GRT-9038] Overflow: 4 tracks on 4 gcell edges, 0 edges short of tracks.
-    [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
+The global router ended with four overflows, one track on each of four
+gcell edges, and reported that every one of them still had free tracks
+beyond its adjusted capacity (its log lines are quoted in
+``tools/README.rst``). Its congestion report gives each edge::
 
     violation type: Horizontal congestion
         srcs: net:_010780_ net:net2594 net:net3251
@@ -323,8 +323,8 @@ All four lie in the gcell row at y = 69.0 um, two over bank W3 (x = 71.8
 and 77.5 um) and two over bank E0 (x = 158.5 and 163.6 um), the two banks
 that face the centre. The macros block M1 to M4, so over them only M6 runs
 east-west for signals, beside the M6 straps of the grid. The global
-router's capacity is the adjusted one, and its report says that every
-edge still had free tracks; the detailed router used them and ended with
+router's capacity is the adjusted one, and every edge still had free
+tracks; the detailed router used them and ended with
 no violation (``route`` stage, 0 violations, and sign-off's routing check).
 
 Sign-off's static drop (run 010)::
