@@ -302,9 +302,8 @@ register arrival at SS, with the clock-pin slew:
 
 At TT and FF the offsets scale with the tree (-21.5 to -53.6 ps at TT,
 -16.3 to -42.1 ps at FF). The register files' clock pins see the slowest
-edges of the block, 52.5 ps at SS, because each pin is driven alone at the
-end of a long branch; the SDC sets no clock slew limit, and sign-off's
-clock check, which counts the registers, passed.
+edges of the block, 52.5 ps at SS. The SDC sets no clock slew limit, and
+sign-off's clock check, which counts the registers, passed.
 
 Global route and static drop
 ----------------------------
