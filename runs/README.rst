@@ -188,3 +188,14 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 0
      - 49,002
      - 7,733
+   * - 014
+     - 4f71180 (v1.0), clean checkout
+     - 7
+     - make signoff --release, PASS
+     - +26.9
+     - 0
+     - +6.8
+     - 4
+     - 0
+     - 48,955
+     - 7,731
