@@ -36,12 +36,12 @@ Sign-off, with its notes left out::
 
 ``report.json`` holds ``"release": true``. The record check held all 18
 figures of ``runs/signoff.csv`` (run 010) within 2%; each equals its
-recorded value (the wire length to the rounding of the file). So the figures of the README's targets table, which come
-from run 010, are this run's too: setup +26.9 ps at SS, hold +6.8 ps at FF,
-48,955 placed cells, 7,730.7 um2, 54.1% utilization, die 22,296.4 um2,
-65.25 mW at TT, a drop of 2.15%, coverage 99.6% and 97.6%, mutants 93.3%
-and 100%, 1.000 samples per busy cycle. The committed LEF and Liberty
-views equal the rebuilt ones.
+recorded value (the wire length to the rounding of the file). So the
+figures of the README's targets table, which come from run 010, are this
+run's too: setup +26.9 ps at SS, hold +6.8 ps at FF, 48,955 placed cells,
+7,730.7 um2, 54.1% utilization, die 22,296.4 um2, 65.25 mW at TT, a drop of
+2.15%, coverage 99.6% and 97.6%, mutants 93.3% and 100%, 1.000 samples per
+busy cycle. The committed LEF and Liberty views equal the rebuilt ones.
 
 Nothing stands in ``signoff/pending``, and no check was waived. Not
 applicable: ``frozen`` (nothing is frozen), ``antenna`` (ASAP7 has no
