@@ -259,7 +259,8 @@ release-views: $(addprefix $(VIEWS)/,$(RELEASE_VIEWS))
 
 # VIEW CHECK
 # A context of our own places the block from its LEF and times it from each Liberty view with the functional
-# budgets, driver and load. Every port's setup and hold slack must match the block's own at that corner.
+# budgets, driver and load. Every port's setup and hold slack must match the block's own at that corner
+# within the tolerance, but outputs may be pessimistic (tests/context/README.rst).
 VIEW_CHECK_DIR ?= $(BUILD)/view-check
 VIEW_CHECK_CORNERS = ss ff
 VIEW_CHECK_TOLERANCE = 8
