@@ -189,6 +189,8 @@ Batch-end word
      - parity
    * - 16:9
      - error flags (flag n at bit 9 + n)
+   * - 24:17
+     - brick tag, on the sample link from release 1.1 (see Sample link), else zero
    * - rest
      - zero
 
@@ -309,6 +311,14 @@ including a ray that has no sample.
 The sample batch-end word follows the closing word of the batch's last ray.
 Its tag is the ray batch's tag, its parity covers bits 63:0 of every sample
 and ray-end word of the batch, and its flags are the batch's error flags.
+
+From release 1.1 the word also carries, at bits 24:17, the tag of the brick
+that its batch marched on (brick n for batch n). This is the value that
+``TAGS[15:8]`` takes when the word leaves, so the receiver can check the
+pairing of ray batches and bricks itself. Release 1.0 sends zero in these
+bits. Bits 7:0, 8 and 16:9, the parity, the ``tag_mismatch`` flag, the
+effect of ``CTRL.tag_check`` and the cycle in which the word leaves are the
+same in both releases.
 
 Error flags
 ~~~~~~~~~~~
