@@ -35,7 +35,7 @@ include tools/tools.mk
 include tools/scan_shift.mk
 include tools/reset_check.mk
 
-.PHONY: all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
+.PHONY: eco1-paths signoff-1.0 signoff-1.1 eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
 all: route
 
@@ -164,6 +164,8 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final
 	@mkdir -p $(BUILD)/results
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(BUILD)/results/
 
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v: $(RESULTS)/6_final.gds
+
 final: $(RESULTS)/6_final.gds
 
 # ECO
@@ -196,6 +198,112 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_DIR)/6_1_fill.odb
 
 eco: $(ECO_RESULTS)/6_final.gds
 
+# ECO 1: SOURCES
+# Release 1.1 is release 1.0 with the patches in eco/ applied to a copy of its RTL, bench, model and cases.
+# A patch that no longer applies exactly stops the build.
+ECO1_SRC = build/eco1/src
+ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO1_BASE = $(RTL_FILES) $(sort $(wildcard tb/*.sv model/*.py)) $(shell find tests/cases -type f | sort)
+
+$(STAMPS)/eco1-src: $(ECO1_PATCHES) $(ECO1_BASE) FORCE
+	$(call stamp)
+
+$(ECO1_SRC)/applied: $(STAMPS)/eco1-src
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)/tests
+	cp -r rtl tb model $(ECO1_SRC)/
+	cp -r tests/cases $(ECO1_SRC)/tests/
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -F0 -N -d $(ECO1_SRC) < $$patch; done
+	touch $@
+
+eco1-src: $(ECO1_SRC)/applied
+
+# ECO 1: SYNTHESIS
+ECO1_RTL_FILES = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_SYNTH_DIR = build/eco1/synth
+ECO1_NETLIST = $(ECO1_SYNTH_DIR)/$(DESIGN).v
+
+# Only the patched RTL's content decides whether synthesis runs again.
+$(STAMPS)/eco1-synth: $(ECO1_SRC)/applied $(SYNTH_SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(shell cat $(ECO1_RTL_FILES) | sha256sum) $(SYNTH_LIBS) $(DONT_USE_CELLS) LANES=$(LANES))
+
+$(ECO1_NETLIST): $(STAMPS)/eco1-synth
+	@mkdir -p $(ECO1_SYNTH_DIR)
+	RTL_FILES="$(ECO1_RTL_FILES)" $(SYNTH_RUN) $(ECO1_SYNTH_DIR) > $(ECO1_SYNTH_DIR).log 2>&1 \
+	  || { tail -20 $(ECO1_SYNTH_DIR).log; exit 1; }
+	@$(SYNTH_SUMMARY) $(ECO1_SYNTH_DIR).log
+
+eco1-synth: $(ECO1_NETLIST)
+
+$(ECO1_NETLIST): SYNTH_DIR = $(ECO1_SYNTH_DIR)
+
+# ECO 1: PLAN
+# The patch is the fan-in of every register input that the patched netlist changes, down to the nets
+# that the routed release already carries.
+ECO1_PLAN = build/eco1/plan/plan.json
+ECO1_LIBERTY = $(filter-out %SRAM_SS_nldm_211120.lib.gz,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SS_nldm_2*.lib*))) \
+  $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeregfile_128x64.lib
+
+$(STAMPS)/eco1-plan: $(ECO1_NETLIST) $(RESULTS)/6_final.def $(RESULTS)/6_final.v scripts/eco_plan.py FORCE
+	$(call stamp)
+
+$(ECO1_PLAN): $(STAMPS)/eco1-plan
+	@mkdir -p $(@D)
+	python3 scripts/eco_plan.py --new $(ECO1_NETLIST) --layout $(RESULTS)/6_final.v --def $(RESULTS)/6_final.def \
+	  --liberty $(ECO1_LIBERTY) --inserted 'scan_in*' 'scan_out*' --out $@ | tee $(@D)/plan.log
+
+eco1-plan: $(ECO1_PLAN)
+
+# ECO 1: LAYOUT
+# The patch goes into the routed release as a flow variant of its own, with the release's hold round. Only
+# new and resized cells are legalized and only the nets whose pins changed are routed again.
+ECO1_VARIANT = eco1
+ECO1_DIR = $(ORFS_DIR)/results/asap7/$(DESIGN)/$(ECO1_VARIANT)
+ECO1_RESULTS = build/eco1/results
+ECO1_VIEWS = build/eco1/views
+ECO1_HOLD_ROUND = 1
+ECO1_SPEF = $(BUILD)/views/$(DESIGN).spef
+
+$(STAMPS)/eco1: $(ECO1_PLAN) $(RESULTS)/6_final.def $(ECO1_SPEF) flow/eco1.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,ECO1_HOLD_ROUND=$(ECO1_HOLD_ROUND))
+
+$(ECO1_DIR)/6_1_fill.odb: $(STAMPS)/eco1
+	@mkdir -p $(@D)
+	ECO_OUT=$(abspath $(ECO1_DIR)) ECO_SPEF=$(abspath $(ECO1_SPEF)) ECO_PLAN=$(abspath $(ECO1_PLAN:.json=.tcl.txt)) \
+	  ECO_HOLD_ROUND=$(ECO1_HOLD_ROUND) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco1.tcl) RUN_LOG_NAME_STEM=eco1
+	@count=$$(grep -c '^violation type' $(ECO1_DIR)/drc.rpt || true); \
+	if [ "$$count" != 0 ]; then \
+	  mv $@ $(ECO1_DIR)/6_1_fill-failed.odb; \
+	  echo "eco1: $${count:-unknown number of} violations left, see $(ECO1_DIR)/drc.rpt"; exit 1; \
+	fi
+
+$(ECO1_DIR)/6_final.gds: $(ECO1_DIR)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO1_VARIANT) do-6_report do-gds
+	cp $(RESULTS)/scan_chains.json $(@D)/
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(ECO1_NETLIST) $(@D)/1_synth.v
+	cp $(addprefix $(ECO1_DIR)/6_final.,odb def gds v) $(@D)/
+	cp $(ECO1_DIR)/6_1_fill.sdc $(@D)/6_final.sdc
+
+eco1: $(ECO1_RESULTS)/6_final.gds
+
+# Setup and hold through the added cells, from the 1.1 views' extraction
+ECO1_PATH_LOGS = $(foreach corner,SS FF,build/eco1/paths/func_$(corner).log)
+
+build/eco1/paths/func_%.log: $(ECO1_VIEWS)/$(DESIGN).spef scripts/eco_paths.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	ECO_DEF=$(ECO1_RESULTS)/6_final.def ECO_SPEF=$< ECO_SDC=constraints/func.sdc ECO_PREFIX=eco1_ ECO_FROM='u_batch_ctrl.word_brick_tag*' ECO_CORNER=$* \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/eco_paths.tcl > $@.tmp 2>&1 \
+	  || { tail -5 $@.tmp; exit 1; }
+	@grep -q '^eco_paths: END' $@.tmp || { echo "$*: the report did not finish"; exit 1; }
+	mv $@.tmp $@
+
+eco1-paths: eco1-views
+	$(MAKE) --no-print-directory $(ECO1_PATH_LOGS)
+	@grep -h '^eco_paths: [SF]' $(ECO1_PATH_LOGS)
+
 # HAND-OFF VIEWS
 # Each view is written in a session of its own. One extraction serves every corner, as at sign-off. The
 # SDCs are the modes' own with the port budgets resolved on this layout; the Liberty views are timed from
@@ -205,30 +313,35 @@ VIEW_CORNERS = ss ff
 VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode).sdc) \
   $(VIEWS)/scan_chains.json
-VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl)
+VIEW_RUN = $(ORFS) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(abspath flow/views.tcl)
 flow_corner_ss = slow
 flow_corner_ff = fast
 
-$(STAMPS)/views: $(RESULTS)/6_final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc FORCE
+# A release's views are made from the final layout in VIEW_SOURCE, which the flow variant VIEW_VARIANT holds.
+VIEW_SOURCE ?= $(RESULTS)
+VIEW_VARIANT ?= base
+VIEW_STAMP ?= $(STAMPS)/views
+
+$(VIEW_STAMP): $(VIEW_SOURCE)/6_final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(call stamp)
 
-$(VIEWS)/$(DESIGN).gds: $(STAMPS)/views
+$(VIEWS)/$(DESIGN).gds: $(VIEW_STAMP)
 	@mkdir -p $(@D)
-	cp $(RESULTS)/6_final.gds $@
+	cp $(VIEW_SOURCE)/6_final.gds $@
 
-$(VIEWS)/scan_chains.json: $(STAMPS)/views
+$(VIEWS)/scan_chains.json: $(VIEW_STAMP)
 	@mkdir -p $(@D)
-	cp $(RESULTS)/scan_chains.json $@
+	cp $(VIEW_SOURCE)/scan_chains.json $@
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v: $(VIEWS)/%: $(STAMPS)/views
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v: $(VIEWS)/%: $(VIEW_STAMP)
 	@mkdir -p $(@D)
 	VIEW=$(suffix $*) VIEW_OUT=$(abspath $@) $(VIEW_RUN) RUN_LOG_NAME_STEM=view_$(notdir $@)
 
 # The router's own extraction gave 10% more wire capacitance than sign-off's (tools/README.rst), so the
 # parasitics and everything timed from them come from OpenROAD reading the final DEF.
-PARASITIC_VIEW_RUN = VIEW_DEF=$(abspath $(RESULTS)/6_final.def) $(ORFS) OPENROAD_EXE=$(OPENROAD)
+PARASITIC_VIEW_RUN = VIEW_DEF=$(abspath $(VIEW_SOURCE)/6_final.def) $(ORFS) FLOW_VARIANT=$(VIEW_VARIANT) OPENROAD_EXE=$(OPENROAD)
 
-$(VIEWS)/$(DESIGN).spef: $(STAMPS)/views
+$(VIEWS)/$(DESIGN).spef: $(VIEW_STAMP)
 	@mkdir -p $(@D)
 	VIEW=.spef VIEW_OUT=$(abspath $@) $(PARASITIC_VIEW_RUN) run RUN_SCRIPT=$(abspath flow/views.tcl) \
 	  RUN_LOG_NAME_STEM=view_$(notdir $@)
@@ -256,6 +369,17 @@ RELEASE_VIEWS = $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corne
 release-views: $(addprefix $(VIEWS)/,$(RELEASE_VIEWS))
 	@mkdir -p views
 	cp $^ views/
+
+# RELEASE 1.1 VIEWS
+# The same views from the ECO's layout, in a folder of their own.
+
+eco1-views: $(ECO1_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views VIEWS=$(ECO1_VIEWS) VIEW_SOURCE=$(ECO1_DIR) VIEW_VARIANT=$(ECO1_VARIANT) \
+	  VIEW_STAMP=build/eco1/stamps/views
+
+release-views-1.1: eco1-views
+	@mkdir -p views/1.1
+	cp $(addprefix $(ECO1_VIEWS)/,$(RELEASE_VIEWS)) views/1.1/
 
 # VIEW CHECK
 # A context of our own places the block from its LEF and times it from each Liberty view with the functional
@@ -405,26 +529,42 @@ check-bad-inputs:
 ci:
 	python3 -m pytest -p no:cacheprovider -q model/test_model.py
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/ci/signoff-function
+	$(MAKE) --no-print-directory eco1-src
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only design,bench,coverage -j $(NUM_CORES) --out $(BUILD)/ci/signoff-function-1.1
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-bad-inputs
 	$(MAKE) --no-print-directory reset-check RESET_CHECK_DIR=$(BUILD)/ci/reset-check
 
 # SIGN-OFF
-SIGNOFF_PARASITICS = build/signoff/$(DESIGN)/parasitics
-
-signoff: views
-	$(call layout_checks,$(RESULTS)/6_final.def,$(BUILD)/signoff-checks,CHECK_TREE_BUILT=1 CHECK_PLACED=1)
-	$(EQUIV_RUN) --rtl "$(RTL_FILES)" --netlist $(VIEWS)/$(DESIGN).v --hints $(SYNTH_DIR)/stages --out $(BUILD)/signoff-equivalence
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(VIEWS)/$(DESIGN).v SCAN_CHAIN_LIST=$(RESULTS)/scan_chains.json \
-	  SCAN_SHIFT_DIR=$(BUILD)/scan-shift SCAN_MACRO_MODELS="$(wildcard sim/fakeram7_256x32.sv sim/fakeregfile_128x64.sv)"
-	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(VIEWS)/$(DESIGN).v RESET_CHECK_DIR=$(BUILD)/reset-check
-	$(CHECK_PYTHON) scripts/report_vt_share.py --def $(RESULTS)/6_final.def
-	$(CHECK_PYTHON) scripts/report_utilization.py --def $(RESULTS)/6_final.def
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
-	$(CHECK_PYTHON) scripts/report_clock_tree.py --def $(RESULTS)/6_final.def --sdc constraints/func.sdc \
+# Our own checks and sign-off, for a release: 1 its final layout, 2 its views, 3 its RTL, 4 its synthesis
+# stages, 5 a work folder, 6 its sign-off configuration and 7 that configuration's name.
+define release_signoff
+	$(call layout_checks,$(1)/6_final.def,$(5)/signoff-checks,CHECK_TREE_BUILT=1 CHECK_PLACED=1)
+	$(EQUIV_RUN) --rtl "$(3)" --netlist $(2)/$(DESIGN).v --hints $(4) --out $(5)/signoff-equivalence
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(2)/$(DESIGN).v SCAN_CHAIN_LIST=$(2)/scan_chains.json \
+	  SCAN_SHIFT_DIR=$(5)/scan-shift SCAN_MACRO_MODELS="$(wildcard sim/fakeram7_256x32.sv sim/fakeregfile_128x64.sv)"
+	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(2)/$(DESIGN).v RESET_CHECK_DIR=$(5)/reset-check
+	$(CHECK_PYTHON) scripts/report_vt_share.py --def $(1)/6_final.def
+	$(CHECK_PYTHON) scripts/report_utilization.py --def $(1)/6_final.def
+	signoff run $(6) $(SIGNOFF_ARGS)
+	$(CHECK_PYTHON) scripts/report_clock_tree.py --def $(1)/6_final.def --sdc constraints/func.sdc \
 	  --lib $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeregfile_128x64.lib --corners slow fast typical \
-	  --spef $(foreach corner,slow=SS fast=FF typical=TT,$(firstword $(subst =, ,$(corner)))=$(SIGNOFF_PARASITICS)/$(lastword $(subst =, ,$(corner))).spef)
+	  --spef $(foreach corner,slow=SS fast=FF typical=TT,$(firstword $(subst =, ,$(corner)))=build/signoff/$(7)/parasitics/$(lastword $(subst =, ,$(corner))).spef)
+endef
+
+ECO1_SIGNOFF_CONFIG = signoff/$(DESIGN)_1_1.toml
+
+# Both releases, one after the other, each from its own layout.
+signoff:
+	$(MAKE) --no-print-directory signoff-1.0
+	$(MAKE) --no-print-directory signoff-1.1
+
+signoff-1.0: views
+	$(call release_signoff,$(RESULTS),$(VIEWS),$(RTL_FILES),$(SYNTH_DIR)/stages,$(BUILD),$(SIGNOFF_CONFIG),$(DESIGN))
+
+signoff-1.1: eco1-views
+	$(call release_signoff,$(ECO1_RESULTS),$(ECO1_VIEWS),$(ECO1_RTL_FILES),$(ECO1_SYNTH_DIR)/stages,build/eco1,$(ECO1_SIGNOFF_CONFIG),$(DESIGN)-1.1)
 
 clean:
 	rm -rf $(BUILD)

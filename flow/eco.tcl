@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # PARASITICS
