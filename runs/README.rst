@@ -199,3 +199,14 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 0
      - 48,955
      - 7,731
+   * - 015
+     - 5309af5 and the 1.1 views, ECO 1 on the 1.0 layout
+     - 7
+     - make signoff-1.1 --record, PASS
+     - +26.9
+     - 0
+     - +9.3
+     -
+     - 0
+     - 49,003
+     - 7,734

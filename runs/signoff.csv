@@ -17,3 +17,21 @@ vrs_sampler,setup_slack_ns,0.026885
 vrs_sampler,synth_cells,45098
 vrs_sampler,timed_endpoints,41298
 vrs_sampler,wire_length_um,329455
+vrs_sampler-1.1,bench_cycles,17371
+vrs_sampler-1.1,bench_lane_occupancy,0.9326
+vrs_sampler-1.1,bench_samples_per_cycle,1
+vrs_sampler-1.1,cell_area_um2,7734.34
+vrs_sampler-1.1,core_area_um2,20729.4
+vrs_sampler-1.1,die_area_um2,22296.4
+vrs_sampler-1.1,excepted_endpoints,2362
+vrs_sampler-1.1,exceptions,18
+vrs_sampler-1.1,hold_slack_ns,0.009311
+vrs_sampler-1.1,lane_occupancy,0.9326
+vrs_sampler-1.1,max_delays_ns,1
+vrs_sampler-1.1,multicycles,7
+vrs_sampler-1.1,period_ns,1
+vrs_sampler-1.1,power_mw,65.2551
+vrs_sampler-1.1,setup_slack_ns,0.026885
+vrs_sampler-1.1,synth_cells,45126
+vrs_sampler-1.1,timed_endpoints,41298
+vrs_sampler-1.1,wire_length_um,331528
