@@ -10,7 +10,53 @@ chip. The ports, link formats and registers are in the interface note.
 The die is 292.700 x 76.175 um (22,297 um2), long axis east-west, with the
 core about 2 um inside it on every side. The outline was fixed at the RTL
 freeze. Every figure below comes from the signed-off layout of release 1.0
-(run 014), which is the layout of runs 007 to 012 byte for byte.
+(run 014), which is the layout of runs 007 to 012 byte for byte, unless the
+next section gives another for release 1.1.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one field for the chip: the sample batch-end word
+carries the tag of the brick that its batch marched on at bits 24:17
+(interface note, Sample link), where release 1.0 sends zero. The MLP engine
+can use it to check the pairing of ray batches and bricks. Every other bit,
+the parity, the flags and the cycle in which the word leaves are the same.
+
+The block was changed by an ECO on the routed 1.0 database (run 015), so
+its outline, pins, supply straps, placement of every 1.0 cell and clock
+tree are those of 1.0. ``make eco1-views`` writes the 1.1 views under
+``build/eco1/views/``, with the same files as the table below; the LEF and
+the two Liberty views are committed under ``views/1.1/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+   * - LEF abstract
+     - equal to release 1.0's, byte for byte
+   * - Liberty views
+     - ``scan_in[4]``'s setup and hold arcs up to 30 ps later at SS (a hold
+       buffer behind the port), every other arc within 5.3 ps of 1.0's;
+       the cell area grows by 3.6 um2
+   * - netlist, GDS, SPEF
+     - 48 gates of ``data_q[24:17]``'s input logic replaced by 48 new ones,
+       and 48 hold buffers added
+   * - SDCs
+     - the same modes; the budgets are fixed to another register clock
+       pin near the mean arrival of this layout
+   * - scan chains
+     - unchanged
+   * - hold at FF inside the block
+     - +9.3 ps (1.0: +6.8 ps)
+   * - power at the workload, TT
+     - 65.26 mW (1.0: 65.25 mW)
+   * - static drop at TT
+     - 2.15% of the supply, as in 1.0
+
+A chip built with release 1.0 takes release 1.1 by swapping the netlist,
+GDS, SPEF, SDCs and Liberty views; the floorplan and the supply design
+need no change.
 
 Views
 -----
