@@ -286,6 +286,8 @@ order). Its states are: wait for a brick, marching, draining, closing.
 - Closing hands the batch-end word (ray tag, flags of the ray batch and of
   the brick, parity) to the sample sender, and frees the brick when it has
   left. The tag check runs here, when ``CTRL.tag_check`` was 1 at batch start.
+  From release 1.1 the word also carries the brick's tag, which batch
+  control already holds for ``TAGS``.
 
 Memories
 --------
