@@ -241,7 +241,7 @@ $(ECO1_NETLIST): SYNTH_DIR = $(ECO1_SYNTH_DIR)
 # The patch is the fan-in of every register input that the patched netlist changes, down to the nets
 # that the routed release already carries.
 ECO1_PLAN = build/eco1/plan/plan.json
-ECO1_LIBERTY = $(filter-out %SRAM_SS_nldm_211120.lib.gz,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SS_nldm_2*.lib*))) \
+ECO1_LIBERTY = $(filter-out %_SRAM_SS_nldm_%,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SS_nldm_2*.lib*))) \
   $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeregfile_128x64.lib
 
 $(STAMPS)/eco1-plan: $(ECO1_NETLIST) $(RESULTS)/6_final.def $(RESULTS)/6_final.v scripts/eco_plan.py FORCE
@@ -525,6 +525,10 @@ check-bad-inputs:
 	if $(CHECK_PYTHON) scripts/report_vt_share.py --def tests/cases/checks/vt_share_high.def > $(BUILD)/ci/bad_vt_share.log 2>&1; then \
 	  echo "report_vt_share passed a bad input"; exit 1; fi
 	grep -q "above 32" $(BUILD)/ci/bad_vt_share.log
+	python3 scripts/eco_plan.py --new tests/cases/checks/eco_plan_new.v --layout tests/cases/checks/eco_plan_layout.v \
+	  --liberty $(ECO1_LIBERTY) --prove n1 m2
+	if python3 scripts/eco_plan.py --new tests/cases/checks/eco_plan_new.v --layout tests/cases/checks/eco_plan_layout.v \
+	  --liberty $(ECO1_LIBERTY) --prove n1 m3; then echo "eco_plan proved unequal nets equal"; exit 1; fi
 
 ci:
 	python3 -m pytest -p no:cacheprovider -q model/test_model.py

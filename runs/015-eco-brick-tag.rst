@@ -58,7 +58,11 @@ difference::
             error run: the workload test=workload fails on the final netlist: BENCH FAIL 1452000 ps sample link: batch-end word 0000000000000110 carries brick tag 00, expected 10, ...
 
 The patterns now come in blocks with a one in 50, 25, 75, 10, 90, 3 and 97%
-of the bits, and every cut point is proved before it is used. The same
+of the bits, and every cut point is proved before it is used. The proof
+refutes the pair that the first plan used (``_011395_`` of the new netlist
+against ``_011090_``), and ``make check-bad-inputs`` holds it to a small
+pair of netlists in ``tests/cases/checks``, where it must refute an OR
+offered for an AND. The same
 three inputs of the new cones then went to ``net1442`` in place of
 ``_011090_``, and the solver proved all eight D functions of the patched
 layout equal to the new netlist's.

@@ -298,14 +298,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--layout", required=True, help="netlist of the routed release")
-    parser.add_argument("--def", dest="def_path", required=True, help="DEF of the routed release")
+    parser.add_argument("--def", dest="def_path", help="DEF of the routed release")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--inserted", nargs="*", default=[], help="ports that layout adds or rewires, such as scan_out*")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--solver", default="yices-smt2", help="an SMT-LIB 2 solver that reads standard input")
     parser.add_argument("--tries", type=int, default=4, help="candidates tried for each cut point")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out")
+    parser.add_argument("--prove", nargs=2, metavar=("NEW_NET", "LAYOUT_NET"),
+                        help="only prove one net of the new netlist equal to one of the layout; exit 1 if it is not")
     args = parser.parse_args()
+    if not args.prove and not (args.def_path and args.out):
+        parser.error("--def and --out are needed unless --prove is given")
 
     library = read_functions(args.liberty)
     functions = {}
@@ -315,6 +319,10 @@ def main():
                 functions[(master, pin)] = compile_function(text)
     new = Netlist(args.new, library)
     layout = Netlist(args.layout, library)
+    if args.prove:
+        proved = prove_equal(new, layout, library, args.prove[0], args.prove[1], args.solver)
+        print(f"eco_plan: {args.prove[0]} = {args.prove[1]}: {'proved' if proved else 'refuted'}")
+        return 0 if proved else 1
     seed_values = {}
     new_values = signatures(new, library, functions, seed_values)
     layout_values = signatures(layout, library, functions, seed_values)
