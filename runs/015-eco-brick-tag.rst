@@ -6,7 +6,8 @@ of the sample batch-end word (interface note, Sample link). It is built as
 a functional ECO on the routed database of release 1.0, which ``make``
 still rebuilds from the unchanged RTL and scripts: on this machine the
 rebuilt DEF, netlist and SDC equalled the release's byte for byte, and the
-GDS differed only in its header's time stamp.
+GDS differed only in the date stamps of its library and structure records
+(7,549,094 records compared with the dates left out).
 
 The plan
 --------
