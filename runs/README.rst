@@ -210,3 +210,14 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 0
      - 49,003
      - 7,734
+   * - 016
+     - 08eb084 (v1.1), clean checkout, both releases
+     - 7
+     - make signoff --release, PASS for 1.0 and 1.1
+     - +26.9
+     - 0
+     - +6.8 (1.0), +9.3 (1.1)
+     -
+     - 0
+     - 48,955 (1.0), 49,003 (1.1)
+     - 7,731 (1.0), 7,734 (1.1)
