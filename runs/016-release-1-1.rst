@@ -56,7 +56,8 @@ of run 010 and the 1.1 rows of run 015. The 1.1 goals read::
     cells_moved 0 (at most 0), nets_rerouted 333 (at most 400)
 
 CI (``bash .ci/run``) passed on the same commit in a fresh clone with an
-empty home folder in 5.6 minutes, the patched bench included.
+empty home folder in 5.6 minutes, the patched bench included, and on
+c000c5a, which adds the plan's bad-input test, in 8.5 minutes.
 
 Not checked here: the views read back in a context (``make view-check``)
 ran on release 1.0 only (run 012); the 1.1 views differ from 1.0's as the
