@@ -16,7 +16,7 @@ HOLD_REPAIR_ARGS = -hold_missed_only
 # The flow rewrites DONT_USE_CELLS from the platform, so ours goes on its command line. Its stages are
 # named together on one command line and must run in order, so it runs serially under make -j.
 ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_DIR)) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(ORFS_DIR)) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) FLOW_SDC=$(abspath $(FLOW_SDC)) \
   DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)' HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' \
   SCAN_INSERT_TCL=$(abspath $(SCAN_INSERT_TCL)) SCAN_STITCH_TCL=$(abspath $(SCAN_STITCH_TCL))
