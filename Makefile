@@ -11,6 +11,9 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
 SIGNOFF_SDC_DIR ?= /opt/signoff
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+# A grade is a second implementation of the same function: its own flow settings and constraints by mode.
+FLOW_CONFIG ?= flow/config.mk
+SDC_DIR ?= constraints
 
 SYNTH_DIR = $(BUILD)/synth
 ORFS_DIR  = $(BUILD)/orfs
@@ -35,7 +38,7 @@ include tools/tools.mk
 include tools/scan_shift.mk
 include tools/reset_check.mk
 
-.PHONY: eco1-paths signoff-1.0 signoff-1.1 eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
+.PHONY: eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
 all: route
 
@@ -51,11 +54,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-FLOW_COMMON = flow/config.mk tools/tools.mk flow/parasitics.tcl
+FLOW_COMMON = flow/config.mk $(FLOW_CONFIG) tools/tools.mk flow/parasitics.tcl
 
 # CONSTRAINTS
 # Placement and repair read the functional constraints with the scan controls set free.
-$(FLOW_SDC): constraints/func.sdc constraints/flow.sdc
+$(FLOW_SDC): $(SDC_DIR)/func.sdc constraints/flow.sdc
 	@mkdir -p $(@D)
 	cat $^ > $@
 
@@ -68,7 +71,7 @@ export DESIGN_NAME := $(DESIGN)
 export NUM_CORES PLATFORM_DIR SIGNOFF_SDC_DIR
 export RTL_FILES
 export DONT_USE_CELLS
-export SYNTH_SDC_FILES = constraints/func.sdc constraints/flow.sdc
+export SYNTH_SDC_FILES = $(SDC_DIR)/func.sdc constraints/flow.sdc
 export SYNTH_LIBS = $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz \
   OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib SIMPLE_LVT_SS_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(group)) \
   $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeregfile_128x64.lib
@@ -91,7 +94,7 @@ synth: $(NETLIST)
 
 # FLOORPLAN
 FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_SDC) $(FLOW_COMMON) $(SCAN_INSERT_TCL) flow/floorplan.tcl flow/regions.tcl \
-  flow/macro_place.tcl flow/pin_place.tcl flow/pdn.tcl
+  flow/macro_place.tcl flow/pin_place.tcl flow/pdn.tcl $(GRADE_FLOORPLAN_FILES)
 
 $(STAMPS)/floorplan: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp)
@@ -304,6 +307,18 @@ eco1-paths: eco1-views
 	$(MAKE) --no-print-directory $(ECO1_PATH_LOGS)
 	@grep -h '^eco_paths: [SF]' $(ECO1_PATH_LOGS)
 
+# THE 1.1 GHZ GRADE
+# The grade lays out release 1.1's patched RTL again at 0.909 ns, in a build folder of its own, with its own
+# flow settings, constraints and sign-off configuration. Any target of the flow runs for it as g1100-TARGET.
+G1100_BUILD = build/g1100
+G1100_SIGNOFF_CONFIG = signoff/$(DESIGN)_1100.toml
+G1100 = BUILD=$(G1100_BUILD) FLOW_CONFIG=flow/config_1100.mk SDC_DIR=constraints/g1100 \
+  RTL_FILES="$(ECO1_RTL_FILES)" SIGNOFF_CONFIG=$(G1100_SIGNOFF_CONFIG) RELEASE_VIEW_DIR=views/1.2 \
+  GRADE_FLOORPLAN_FILES=flow/pdn_1100.tcl
+
+g1100-%: eco1-src
+	$(MAKE) --no-print-directory $* $(G1100)
+
 # HAND-OFF VIEWS
 # Each view is written in a session of its own. One extraction serves every corner, as at sign-off. The
 # SDCs are the modes' own with the port budgets resolved on this layout; the Liberty views are timed from
@@ -322,7 +337,7 @@ VIEW_SOURCE ?= $(RESULTS)
 VIEW_VARIANT ?= base
 VIEW_STAMP ?= $(STAMPS)/views
 
-$(VIEW_STAMP): $(VIEW_SOURCE)/6_final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc FORCE
+$(VIEW_STAMP): $(VIEW_SOURCE)/6_final.gds flow/views.tcl $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc FORCE
 	$(call stamp)
 
 $(VIEWS)/$(DESIGN).gds: $(VIEW_STAMP)
@@ -347,7 +362,7 @@ $(VIEWS)/$(DESIGN).spef: $(VIEW_STAMP)
 	  RUN_LOG_NAME_STEM=view_$(notdir $@)
 
 $(VIEWS)/%.sdc: $(VIEWS)/$(DESIGN).spef
-	VIEW=.sdc VIEW_OUT=$(abspath $@) VIEW_SDC=$(abspath constraints/$*.sdc) VIEW_SPEF=$(abspath $(VIEWS)/$(DESIGN).spef) \
+	VIEW=.sdc VIEW_OUT=$(abspath $@) VIEW_SDC=$(abspath $(SDC_DIR)/$*.sdc) VIEW_SPEF=$(abspath $(VIEWS)/$(DESIGN).spef) \
 	  $(PARASITIC_VIEW_RUN) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=view_$(notdir $@)
 
 # The Liberty views are timed without drivers, and with the budgets counted from the clock pins, so that the
@@ -366,9 +381,11 @@ views: $(VIEW_FILES)
 # The abstract and the timing views of a release are committed; sign-off holds them to the ones built.
 RELEASE_VIEWS = $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib)
 
+RELEASE_VIEW_DIR ?= views
+
 release-views: $(addprefix $(VIEWS)/,$(RELEASE_VIEWS))
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(RELEASE_VIEW_DIR)
+	cp $^ $(RELEASE_VIEW_DIR)/
 
 # RELEASE 1.1 VIEWS
 # The same views from the ECO's layout, in a folder of their own.
@@ -398,9 +415,9 @@ $(VIEW_CHECK_NETLIST): $(VIEWS)/$(DESIGN).lef tests/context/top_netlist.py
 
 # Besides the slack, the block's session writes the clock arrival at each reference pin for the context.
 $(VIEW_CHECK_DIR)/block_%.tsv $(VIEW_CHECK_DIR)/reference_%.tsv: $(RESULTS)/6_final.def $(VIEWS)/$(DESIGN).spef \
-  constraints/func.sdc tests/context/block_slack.tcl tests/context/port_slack.tcl
+  $(SDC_DIR)/func.sdc tests/context/block_slack.tcl tests/context/port_slack.tcl
 	@mkdir -p $(@D)
-	BLOCK_DEF=$(RESULTS)/6_final.def BLOCK_SPEF=$(VIEWS)/$(DESIGN).spef BLOCK_SDC=constraints/func.sdc \
+	BLOCK_DEF=$(RESULTS)/6_final.def BLOCK_SPEF=$(VIEWS)/$(DESIGN).spef BLOCK_SDC=$(SDC_DIR)/func.sdc \
 	  BLOCK_CORNER=$(view_check_library_$*) PLATFORM_DIR=$(PLATFORM_DIR) SLACK_OUT=$(VIEW_CHECK_DIR)/block_$*.tsv.tmp \
 	  ARRIVAL_OUT=$(VIEW_CHECK_DIR)/reference_$*.tsv.tmp \
 	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit tests/context/block_slack.tcl > $(VIEW_CHECK_DIR)/block_$*.log 2>&1 \
@@ -430,9 +447,9 @@ view-check: $(VIEW_CHECK_TABLES)
 CLOSURE_DIR = $(BUILD)/closure
 CLOSURE_LOGS = $(foreach mode,$(VIEW_MODES),$(foreach corner,SS TT FF,$(CLOSURE_DIR)/$(mode)_$(corner).log))
 
-$(CLOSURE_DIR)/%.log: $(VIEWS)/$(DESIGN).spef scripts/closure_report.tcl constraints/func.sdc constraints/shift.sdc
+$(CLOSURE_DIR)/%.log: $(VIEWS)/$(DESIGN).spef scripts/closure_report.tcl $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc
 	@mkdir -p $(@D)
-	CLOSURE_DEF=$(RESULTS)/6_final.def CLOSURE_SPEF=$< CLOSURE_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc \
+	CLOSURE_DEF=$(RESULTS)/6_final.def CLOSURE_SPEF=$< CLOSURE_SDC=$(SDC_DIR)/$(word 1,$(subst _, ,$*)).sdc \
 	  CLOSURE_MODE=$(word 1,$(subst _, ,$*)) CLOSURE_CORNER=$(word 2,$(subst _, ,$*)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/closure_report.tcl > $@.tmp 2>&1 || { tail -5 $@.tmp; exit 1; }
 	@grep -q '^CLOSURE END' $@.tmp || { echo "$*: the report did not finish"; exit 1; }
@@ -477,12 +494,19 @@ $(PICTURE_DIR)/layout_routed.png: $(RESULTS)/6_final.gds scripts/routed_picture.
 	  PICTURE_OUT=$(abspath $(@:.png=_rgb.png)) $(OPENROAD) -no_init -exit scripts/routed_picture.tcl
 	magick $(@:.png=_rgb.png) +dither -colors 64 PNG8:$@
 
-pictures: $(BUILD)/pictures/placed.png $(PICTURE_DIR)/layout_units.png $(PICTURE_DIR)/layout_routed.png
+# The Vt picture marks the SLVT cells of the routed layout.
+$(PICTURE_DIR)/layout_vt.png: $(RESULTS)/6_final.gds scripts/vt_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(abspath $(RESULTS)/6_final.def) \
+	  PICTURE_OUT=$(abspath $(@:.png=_rgb.png)) $(OPENROAD) -no_init -exit scripts/vt_picture.tcl
+	magick $(@:.png=_rgb.png) +dither -colors 64 PNG8:$@
+
+pictures: $(BUILD)/pictures/placed.png $(PICTURE_DIR)/layout_units.png $(PICTURE_DIR)/layout_routed.png $(PICTURE_DIR)/layout_vt.png
 
 # CI: SYNTHESIS TO GLOBAL PLACEMENT
 CI_DIR = $(BUILD)/ci
 
-CHECK_SDCS = constraints/func.sdc constraints/shift.sdc $(FLOW_SDC)
+CHECK_SDCS = $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc $(FLOW_SDC)
 
 # Checks of a layout against each SDC: names that match nothing, check_setup, macros and supplies.
 define layout_checks
@@ -517,7 +541,7 @@ $(DETAILED_DEF): $(RESULTS)/3_place.odb flow/export.tcl
 
 check-floorplan: $(DETAILED_DEF) $(FLOORPLAN_DEF)
 	$(CHECK_PYTHON) scripts/check_floorplan.py --def $(DETAILED_DEF) --floorplan $(FLOORPLAN_DEF) \
-	  --settings flow/config.mk --chains $(RESULTS)/3_scan_chains.json
+	  --settings flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) --chains $(RESULTS)/3_scan_chains.json
 
 # Each own check must reject its bad input in tests/cases/checks.
 check-bad-inputs:
@@ -537,6 +561,8 @@ ci:
 	signoff run $(ECO1_SIGNOFF_CONFIG) --only design,bench,coverage -j $(NUM_CORES) --out $(BUILD)/ci/signoff-function-1.1
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory g1100-ci-flow
+	$(MAKE) --no-print-directory g1100-check-floorplan
 	$(MAKE) --no-print-directory check-bad-inputs
 	$(MAKE) --no-print-directory reset-check RESET_CHECK_DIR=$(BUILD)/ci/reset-check
 
@@ -552,23 +578,31 @@ define release_signoff
 	$(CHECK_PYTHON) scripts/report_vt_share.py --def $(1)/6_final.def
 	$(CHECK_PYTHON) scripts/report_utilization.py --def $(1)/6_final.def
 	signoff run $(6) $(SIGNOFF_ARGS)
-	$(CHECK_PYTHON) scripts/report_clock_tree.py --def $(1)/6_final.def --sdc constraints/func.sdc \
+	$(CHECK_PYTHON) scripts/report_clock_tree.py --def $(1)/6_final.def --sdc $(SDC_DIR)/func.sdc \
 	  --lib $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeregfile_128x64.lib --corners slow fast typical \
 	  --spef $(foreach corner,slow=SS fast=FF typical=TT,$(firstword $(subst =, ,$(corner)))=build/signoff/$(7)/parasitics/$(lastword $(subst =, ,$(corner))).spef)
 endef
 
 ECO1_SIGNOFF_CONFIG = signoff/$(DESIGN)_1_1.toml
 
-# Both releases, one after the other, each from its own layout.
+# The releases, one after the other, each from its own layout.
 signoff:
 	$(MAKE) --no-print-directory signoff-1.0
 	$(MAKE) --no-print-directory signoff-1.1
+	$(MAKE) --no-print-directory signoff-1.2
 
 signoff-1.0: views
 	$(call release_signoff,$(RESULTS),$(VIEWS),$(RTL_FILES),$(SYNTH_DIR)/stages,$(BUILD),$(SIGNOFF_CONFIG),$(DESIGN))
 
 signoff-1.1: eco1-views
 	$(call release_signoff,$(ECO1_RESULTS),$(ECO1_VIEWS),$(ECO1_RTL_FILES),$(ECO1_SYNTH_DIR)/stages,build/eco1,$(ECO1_SIGNOFF_CONFIG),$(DESIGN)-1.1)
+
+# The 1.1 GHz grade, from its own layout and views in its own build folder
+signoff-1.2:
+	$(MAKE) --no-print-directory g1100-signoff-grade
+
+signoff-grade: views
+	$(call release_signoff,$(RESULTS),$(VIEWS),$(RTL_FILES),$(SYNTH_DIR)/stages,$(BUILD),$(SIGNOFF_CONFIG),$(DESIGN)_1100)
 
 clean:
 	rm -rf $(BUILD)

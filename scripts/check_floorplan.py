@@ -31,10 +31,10 @@ class Broken(Exception):
     pass
 
 
-def read_settings(path):
-    """Reads plain assignments of a make file. Environment variables win."""
+def read_settings(paths):
+    """Reads plain assignments of make files, later files over earlier ones. Environment variables win."""
     settings = {}
-    if path:
+    for path in paths or []:
         if not path.is_file():
             raise Broken(f"no settings file at {path}")
         for line in path.read_text().splitlines():
@@ -403,7 +403,7 @@ def main():
     parser = argparse.ArgumentParser()
     layout_db.add_design_arguments(parser)
     parser.add_argument("--floorplan", required=True, type=Path, help="floorplan stage, as DEF or .odb")
-    parser.add_argument("--settings", type=Path, help="the flow's make settings")
+    parser.add_argument("--settings", type=Path, nargs="+", help="the flow's make settings, base first")
     parser.add_argument("--chains", required=True, type=Path)
     parser.add_argument("--utilization", type=float, default=48.0)
     parser.add_argument("--aspect", type=float, default=4.0)

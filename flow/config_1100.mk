@@ -1,0 +1,7 @@
+# THE 1.1 GHZ GRADE
+# The grade is a second layout of the release 1.1 function, on the 1.0 GHz part's outline, macros, pins and
+# grid. Only what the grade changes is set here; the rest comes from the 1.0 GHz part's settings.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# POWER GRID
+export PDN_TCL = $(FLOW_DIR)/pdn_1100.tcl
