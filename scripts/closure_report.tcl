@@ -133,7 +133,17 @@ dict for {cell entry} $clock_pins {
 
 # Logic depth and the share of wire delay on one path. An instance's input pin closes a wire, its output
 # pin a cell. A path that starts at a register or macro output counts from that instance's clock pin.
+# Threshold flavour of a cell by its master's suffix; macros and anything else count as other.
+proc vt_of {cell} {
+  set master [get_property $cell ref_name]
+  foreach {suffix flavour} {_ASAP7_75t_SL SLVT _ASAP7_75t_L LVT _ASAP7_75t_R RVT} {
+    if {[string match *$suffix $master]} { return $flavour }
+  }
+  return other
+}
+
 proc path_shape {path_end side} {
+  set ::path_vt {}
   set points [get_property $path_end points]
   set first_pin [get_property [lindex $points 0] pin]
   set previous [get_property [lindex $points 0] arrival]
@@ -147,6 +157,7 @@ proc path_shape {path_end side} {
       set total [expr {$previous - $launch}]
     }
     incr cells
+    dict incr ::path_vt [vt_of [get_cells -of_objects $first_pin]]
   }
   foreach point [lrange $points 1 end] {
     set pin [get_property $point pin]
@@ -158,6 +169,7 @@ proc path_shape {path_end side} {
         set wire [expr {$wire + $step}]
       } else {
         incr cells
+        dict incr ::path_vt [vt_of [get_cells -of_objects $pin]]
       }
     }
     set previous $arrival
@@ -174,8 +186,12 @@ proc describe {path_end side} {
   set start [object_name [get_property $path_end startpoint]]
   set end [object_name [get_property $path_end endpoint]]
   lassign [path_shape $path_end $side] cells share total
-  format "%8.1f ps  %3d cells  wire %4.1f%% of %6.1f ps  %s -> %s" \
-    [get_property $path_end slack] $cells $share $total $start $end
+  set vt {}
+  foreach flavour {SLVT LVT RVT} {
+    lappend vt [expr {[dict exists $::path_vt $flavour] ? [dict get $::path_vt $flavour] : 0}]
+  }
+  format "%8.1f ps  %3d cells (SLVT/LVT/RVT %s)  wire %4.1f%% of %6.1f ps  %s -> %s" \
+    [get_property $path_end slack] $cells [join $vt /] $share $total $start $end
 }
 
 puts "CLOSURE mode $mode corner $corner"
