@@ -175,8 +175,8 @@ Sign-off
 ``make signoff-1.1 SIGNOFF_ARGS="--record -j 8"`` on the tree of commit
 5309af5 with ``views/1.1/`` in place (committed with this record), which
 also ran our own checks: the layout checks
-passed for the three SDCs, eqcheck found the final netlist equivalent to
-the patched RTL, all 16 chains shifted clean, the four-state reset check
+passed for the three SDCs, the equivalence checker found the final netlist
+equivalent to the patched RTL, all 16 chains shifted clean, the four-state reset check
 passed 32 of 32 cases, SLVT is 5.5% of 49,003 cells, the core is 54.1%
 used, and every port register lies within 30 ps of its clock's mean
 arrival (register skew 93.7 ps at SS across all 9,914 registers). From

@@ -25,14 +25,16 @@ Our own checks, for each release::
     report_clock_tree: every port register within 30.0 ps of its clock's mean arrival
 
     checks: all passed, see .../build/eco1/signoff-checks/func.rpt      (also shift, flow)
-    equivalence: equivalent (exit 0), see .../build/eco1/signoff-equivalence/eqcheck.log
     scan_shift: all 16 chains shift, log in build/eco1/scan-shift/scan_shift.log
     reset_check: 3 runs pass on build/eco1/views/vrs_sampler.v
     report_vt_share: SLVT cells are 5.5% of 49003, within 32.0%
     report_utilization: core 54.1% of 20729 um2
     report_clock_tree: every port register within 30.0 ps of its clock's mean arrival
 
-The equivalence check also proved the 1.0 netlist equal to the 1.0 RTL.
+Between the layout checks and scan shift of 1.1, the equivalence checker
+found the 1.1 netlist equivalent to the patched RTL (exit 0); its own log
+line is quoted in ``tools/README.rst``. The equivalence check also proved
+the 1.0 netlist equal to the 1.0 RTL.
 Sign-off, with its notes left out::
 
     SIGNOFF PASS vrs_sampler: 30 passed; not applicable: frozen, antenna, levels, faults
