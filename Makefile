@@ -314,7 +314,7 @@ G1100_BUILD = build/g1100
 G1100_SIGNOFF_CONFIG = signoff/$(DESIGN)_1100.toml
 G1100 = BUILD=$(G1100_BUILD) FLOW_CONFIG=flow/config_1100.mk SDC_DIR=constraints/g1100 \
   RTL_FILES="$(ECO1_RTL_FILES)" SIGNOFF_CONFIG=$(G1100_SIGNOFF_CONFIG) RELEASE_VIEW_DIR=views/1.2 \
-  GRADE_FLOORPLAN_FILES=flow/pdn_1100.tcl
+  GRADE_FLOORPLAN_FILES="flow/pdn_1100.tcl flow/pin_place_1100.tcl views/1.1/vrs_sampler.lef"
 
 g1100-%: eco1-src
 	$(MAKE) --no-print-directory $* $(G1100)

@@ -5,3 +5,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/pdn_1100.tcl
+
+# PINS
+# Every signal pin stands where the release 1.1 abstract has it, so that the grade's abstract is the same.
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pin_place_1100.tcl
+export PIN_SOURCE_LEF = $(abspath $(FLOW_DIR)/../views/1.1/vrs_sampler.lef)
