@@ -182,6 +182,11 @@ proc ends_of {side args} {
   sta::find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack {*}$args
 }
 
+proc path_cell {pin} {
+  if {$pin eq "" || $pin eq "NULL" || [$pin is_top_level_port]} { return "" }
+  get_full_name [get_cells -of_objects $pin]
+}
+
 proc describe {path_end side} {
   set start [object_name [get_property $path_end startpoint]]
   set end [object_name [get_property $path_end endpoint]]
@@ -190,8 +195,15 @@ proc describe {path_end side} {
   foreach flavour {SLVT LVT RVT} {
     lappend vt [expr {[dict exists $::path_vt $flavour] ? [dict get $::path_vt $flavour] : 0}]
   }
-  format "%8.1f ps  %3d cells (SLVT/LVT/RVT %s)  wire %4.1f%% of %6.1f ps  %s -> %s" \
-    [get_property $path_end slack] $cells [join $vt /] $share $total $start $end
+  # Skew: the capture register's clock arrival less the launch register's, midway between early and late
+  set skew "-"
+  set launch_cell [path_cell [get_property $path_end startpoint]]
+  set capture_cell [path_cell [get_property $path_end endpoint]]
+  if {[dict exists $::middle $launch_cell] && [dict exists $::middle $capture_cell]} {
+    set skew [format %+.1f [expr {[dict get $::middle $capture_cell] - [dict get $::middle $launch_cell]}]]
+  }
+  format "%8.1f ps  %3d cells (SLVT/LVT/RVT %s)  skew %s ps  wire %4.1f%% of %6.1f ps  %s -> %s" \
+    [get_property $path_end slack] $cells [join $vt /] $skew $share $total $start $end
 }
 
 puts "CLOSURE mode $mode corner $corner"
