@@ -549,3 +549,100 @@ Rails on M1 and M2 follow the rows; straps on M5 and M6 cross the core and
 the macros' M4 stripes; M8 and M9 carry the block grid, and the supply pins
 are the M9 straps. Signals route on M1 to M7. Static drop must stay within
 3% of the supply on each rail, with 2 mW added for each SRAM macro.
+
+The 1.1 GHz grade
+-----------------
+
+The grade is release 1.1's function, with its RTL unchanged, closed at
+1.1 GHz for the chip's high bin. It is a second layout of the same RTL with
+its own constraints (``constraints/g1100/``), flow settings
+(``flow/config_1100.mk``), design file and sign-off configuration, built in
+``build/g1100/`` by ``make g1100-TARGET``. The 1.0 GHz part keeps its
+files and its database.
+
+Budgets
+~~~~~~~
+
+The neighbours of the block are closed at the same grade, so every budget
+that is a share of the core period scales with it, and the others stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz part
+     - 1.1 GHz grade
+     - Derivation
+   * - ``clk`` at SS, 5% OCV
+     - 1.000 ns
+     - 0.909 ns
+     - 1 / 1.1 GHz
+   * - setup / hold uncertainty
+     - 30 / 8 ps
+     - 30 / 8 ps
+     - unchanged, so the grade has 61 ps less for logic, not 91
+   * - ray, brick and ``smp_ready`` inputs
+     - 400 ps outside
+     - 364 ps
+     - 40% of the period; 545 ps stay inside the block, 515 ps after the uncertainty
+   * - sample and ready outputs
+     - 450 ps outside
+     - 409 ps
+     - 45% of the period; 500 ps stay inside, 470 ps after the uncertainty
+   * - crossings, reset inputs (max delay)
+     - 1.0 ns
+     - 0.909 ns
+     - one core period
+   * - ``hclk``, AHB-Lite ports, scan shift
+     - 2.0 ns, 1.0 ns, 10 ns
+     - the same
+     - the fabric and the tester do not change with the bin
+   * - macro power
+     - 2 mW each
+     - 2.2 mW each
+     - scales with the frequency
+   * - block's static drop
+     - 2.15% TT, 2.48% SS
+     - the same
+     - the chip keeps its share of 3% (0.85% at TT, 0.52% at SS)
+   * - outline, pins, layers, SLVT share
+     - 292.700 x 76.175 um, M1 to M7, at most 32%
+     - the same, pins where release 1.1 has them
+     - the grade drops into the 1.0 GHz part's place
+   * - throughput, latency, DDA step
+     - 0.9 samples per busy cycle, 12 cycles, one cycle
+     - the same
+     - the RTL is the same
+
+Closure plan
+~~~~~~~~~~~~
+
+Timed at 0.909 ns, the routed 1.0 GHz layout of release 1.1 misses in six
+classes, each a path of 17 to 26 cells with 1% of wire delay or less (run
+017): the reciprocal divider (-64 ps), the ray setup products (-58), the x
+and y lerps (-57), the lane loop and compaction (-56), the z lerp (-55) and
+the gather address (-35). The field pipeline keeps +6.6 ps, and every other
+class keeps 16 ps or more. The classes are gate-limited, so the cut comes
+from cells, not wires, in this order:
+
+- Synthesis to the grade's period, which maps the deep cones for 0.909 ns.
+- Vt by slack: SLVT is about 16% faster than LVT at SS, and the 1.0 GHz
+  part uses 5.5% of the 32% allowed. Repair swaps cells on late paths only.
+- Sizing and the repair's rebuilt cones on the late paths, at placement and
+  again after the clock tree.
+- Placement of each class as in the 1.0 GHz part; the unit regions stay.
+- Useful skew where launch and capture registers belong to different
+  stages. The lane loop is excluded: each lane's state goes through the
+  compaction mux and the DDA step back into the same lane registers, so an
+  offset gained at one end is lost at the other. It closes by cell choice,
+  sizing and placement alone. Its only RTL fallback, a two-cycle DDA step,
+  is an architecture change with a review of its own.
+- Hold at FF, which faster cells make harder, is repaired in the flow and,
+  if that leaves ends, by the scripted ECO round on the routed grade.
+
+The grade's static drop is judged at TT and SS with 2.2 mW in each macro.
+The queue register files are 8.4 um wide, so one core M5 strap of each net
+crossed each of them; the grade's grid gives them M5 straps at a fifth of
+the core pitch (``flow/pdn_1100.tcl``). A class that three well-founded
+attempts could not close would stay open in ``signoff/pending`` with its
+best figure, and the grade would not be released.
