@@ -1,7 +1,7 @@
 Run 014: release 1.0 from a clean checkout
 ==========================================
 
-Release 1.0 is commit 4f71180, tagged ``v1.0``. We cloned it into an empty
+Release 1.0 is commit 4f71180. We cloned it into an empty
 folder beside the locked files and ran ``make signoff SIGNOFF_ARGS="--release
 -j 8"``: synthesis, the flow to GDS, the hand-off views, our own checks and
 the whole sign-off with the release bars, under which an open item fails.

@@ -1,7 +1,7 @@
 Run 016: release 1.1 from a clean checkout
 ==========================================
 
-Release 1.1 is commit 08eb084, tagged ``v1.1``. We cloned it into an empty
+Release 1.1 is commit 08eb084. We cloned it into an empty
 folder beside the locked files and ran ``make signoff SIGNOFF_ARGS="--release
 -j 8"``, which rebuilds and signs off both releases one after the other:
 release 1.0 (synthesis, the flow to GDS, its views, our own checks and
