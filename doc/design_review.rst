@@ -5,7 +5,9 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A
 second set of cases (S) came from a later reading of the plan, and a third
 (C) from a review of the changes made to the architecture since, read from
-the requirements, the plan and the specification alone. Each finding that
+the requirements, the plan and the specification alone. A fourth set (G)
+covers the 1.1 GHz grade of release 1.1 (specification, The 1.1 GHz
+grade). Each finding that
 held is listed with its failing case, its severity, the fix now in the
 specification, and the testbench run or flow run that covers it. Testbench
 runs are named by their ``+test`` argument.
@@ -208,3 +210,59 @@ runs are named by their ``+test`` argument.
        that has not does not, and that the master must read the register
        again.
      - ``reset_fabric`` (accepts either outcome)
+   * - G1
+     - At 0.909 ns the 1.0 GHz layout of release 1.1 misses in six classes:
+       reciprocal divider -64.1 ps, ray setup products -58.0, x and y lerps
+       -57.2, lane loop and compaction -55.6, z lerp -55.1, gather address
+       -35.2. The field pipeline keeps +6.6 ps. Each is 17 to 26 cells deep
+       with 1% of wire delay or less.
+     - high
+     - The grade is a second layout of the same RTL: synthesis to 0.909 ns,
+       Vt by slack, sizing and the repair's rebuilt cones, with the unit
+       regions kept. No RTL change.
+     - run 017 (before), run 018 (each class's worst path after: +22.7 to
+       +58.0 ps, field pipeline +108.8 ps), sign-off slack in runs 019
+       and 020
+   * - G2
+     - The lane loop carries each lane's state through the compaction mux
+       and the DDA step back into the lane registers, so a clock offset
+       that helps one capture hurts the next launch; skew can't close it.
+     - high
+     - Closed by cell choice, sizing and placement (worst path 26 cells, 9
+       of them SLVT). A two-cycle DDA step, the only RTL fallback, would be
+       an architecture change and was not needed.
+     - run 018 (lane loop +33.6 ps at SS, with the skew on its worst path);
+       sign-off slack, runs 019 and 020
+   * - G3
+     - At 2.2 mW per macro the grade's static drop rose to 2.21% at TT and
+       2.71% at SS (first layout), over the block's share of 2.15% and
+       2.48% that leaves the chip 0.85% and 0.52%. Both queue register
+       files drew their current through one M5 strap of each net.
+     - high
+     - The grade's grid gives each register file M5 straps at a fifth of
+       the core pitch, tied to its M4 pins and to the M6 and M8 straps, with
+       no halo. The chip's shares stay as in the integration notes.
+     - sign-off ir at TT and at SS (``-D power_corner=SS``), runs 018 and
+       019
+   * - G4
+     - A class that can't be closed in the implementation would leave the
+       grade unreleased, and a single sign-off run over all releases would
+       then fail the released ones too.
+     - medium
+     - The grade has its own sign-off configuration and runs as the third
+       step of ``make signoff``; an open class stays in
+       ``signoff/pending`` with its best figure, the grade gives SIGNOFF
+       OPEN without the release bars, and 1.0 and 1.1 keep passing. No
+       class stayed open, so this route was not taken.
+     - not exercised; run 020 passes all three with the release bars
+   * - G5
+     - The locked files now include the ECO patches and the grade's limits,
+       so a checkout of an earlier release commit fails the lock check
+       unless they are copied in.
+     - medium
+     - The README names each release by its commit and gives the commands
+       that rebuild it, with the locked files copied in as for any
+       checkout.
+     - lock check on checkouts of 4f71180 and 08eb084, with and without the
+       locked files (README, Releases); run 020 rebuilds 1.0 and 1.1 byte
+       for byte from the grade's commit

@@ -58,6 +58,61 @@ A chip built with release 1.0 takes release 1.1 by swapping the netlist,
 GDS, SPEF, SDCs and Liberty views; the floorplan and the supply design
 need no change.
 
+Release 1.2: the 1.1 GHz grade
+------------------------------
+
+Release 1.2 is release 1.1's function closed at 1.1 GHz, for the chip's
+high bin: the same RTL, laid out again (run 018). It drops into the 1.0 GHz
+part's place. ``make g1100-views`` writes its views under
+``build/g1100/views/`` with the same files as the table below; the LEF and
+the two Liberty views are committed under ``views/1.2/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 against release 1.1
+   * - LEF abstract
+     - equal to release 1.1's (and 1.0's), byte for byte: the same outline,
+       pins, M9 supply straps and obstructions. Every signal pin is placed
+       from the 1.1 abstract.
+   * - ``clk``
+     - 0.909 ns; ``hclk`` 2.0 ns and scan shift 10 ns as before
+   * - port budgets
+     - 364 ps outside on ray, brick and ``smp_ready`` inputs, 409 ps on the
+       sample and ready outputs (40% and 45% of the period); AHB-Lite 1.0
+       ns; crossings and reset inputs 0.909 ns
+   * - Liberty views
+     - a new layout, so the arcs move; compared by the first value of each
+       table (the sharpest edge and the lightest load). At SS: setup arcs -19.5 to +80.6
+       ps (the largest on ``haddr[8]``, against a 1.0 ns AHB budget), hold
+       arcs -40.9 to +12.9 ps, clock-to-output -75.7 to +59.0 ps
+       (``smp_eop`` the latest). At FF: hold arcs -20.6 to +6.7 ps,
+       clock-to-output -45.1 to +26.4 ps. The cell area grows by 237.2 um2
+       (11,271.3 against 11,034.1).
+   * - clock insertion, mean at the registers
+     - ``clk`` 283.7 ps at SS, 211.9 at TT, 170.8 at FF (1.1: 276.9,
+       207.7, 168.0); ``hclk`` 50.7, 36.7, 28.7 ps
+   * - netlist, GDS, SPEF, SDCs
+     - all new; the SDCs are the grade's modes with its budgets
+   * - scan chains
+     - the same 16 chains and ports, restitched in the new layout: the
+       chain list is new
+   * - power at the workload
+     - 71.40 mW at TT, 69.57 mW at SS, with 2.2 mW in each macro (58.8 mW
+       in the macros at SS)
+   * - static drop of the block
+     - 1.60% at TT and 1.84% at SS, within the block's share of 2.15% and
+       2.48%: the chip's share of 0.85% at TT and 0.52% at SS is unchanged
+   * - supply grid inside the block
+     - the queue register files get M5 straps at a fifth of the core pitch;
+       nothing changes at the M9 pins
+
+A chip built with release 1.1 takes release 1.2 by swapping the netlist,
+GDS, SPEF, SDCs, Liberty views and chain list, and by closing its own logic
+around the block at 0.909 ns with the budgets above. The floorplan and the
+supply design need no change.
+
 Views
 -----
 
