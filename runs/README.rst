@@ -189,7 +189,7 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 49,002
      - 7,733
    * - 014
-     - 4f71180 (v1.0), clean checkout
+     - 4f71180 (release 1.0), clean checkout
      - 7
      - make signoff --release, PASS
      - +26.9
@@ -211,7 +211,7 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 49,003
      - 7,734
    * - 016
-     - 08eb084 (v1.1), clean checkout, both releases
+     - 08eb084 (release 1.1), clean checkout, both releases
      - 7
      - make signoff --release, PASS for 1.0 and 1.1
      - +26.9
@@ -221,3 +221,69 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 0
      - 48,955 (1.0), 49,003 (1.1)
      - 7,731 (1.0), 7,734 (1.1)
+   * - 017
+     - 2175464, release 1.1 layout with the grade's SDCs
+     - 7
+     - 1.0 GHz layout timed at 0.909 ns
+     - -64.1
+     -
+     - +9.3
+     -
+     -
+     - 49,003
+     - 7,734
+   * - 018
+     - 2175464 + grade files (layout 1)
+     - 7
+     - GDS; sign-off slack, power, ir
+     - +20.0
+     - 0
+     - +5.1
+     -
+     - 0 r
+     - 50,658
+     - 7,922
+   * - 018
+     - as 1 + register-file grid with halo (layout 2), failed
+     - 7
+     - GDS; sign-off slack, power, ir: drop 4.03% at TT
+     - +31.1
+     - 0
+     - +7.9
+     -
+     - 0 r
+     -
+     -
+   * - 018
+     - d3ae37e (layout 3)
+     - 7
+     - GDS; sign-off power, ir: drop 1.50% at TT, 1.84% at SS
+     -
+     -
+     -
+     -
+     - 0 r
+     - 50,298
+     - 7,890
+   * - 018
+     - ed17ce4 (layout 4)
+     - 7
+     - GDS; sign-off slack, power, ir at SS
+     - +21.5
+     - 0
+     - +3.7
+     -
+     - 0 r
+     - 49,972
+     - 7,854
+   * - 018, 019
+     - b336dfe (layout 5)
+     - 7
+     - make signoff-1.2, all passed but record; then --record
+     - +22.7
+     - 0
+     - +11.4
+     - 42
+     - 0
+     - 51,423
+     - 7,971
