@@ -35,3 +35,21 @@ vrs_sampler-1.1,setup_slack_ns,0.026885
 vrs_sampler-1.1,synth_cells,45126
 vrs_sampler-1.1,timed_endpoints,41298
 vrs_sampler-1.1,wire_length_um,331528
+vrs_sampler_1100,bench_cycles,17400
+vrs_sampler_1100,bench_lane_occupancy,0.9326
+vrs_sampler_1100,bench_samples_per_cycle,1
+vrs_sampler_1100,cell_area_um2,7971.37
+vrs_sampler_1100,core_area_um2,20729.4
+vrs_sampler_1100,die_area_um2,22296.4
+vrs_sampler_1100,excepted_endpoints,2362
+vrs_sampler_1100,exceptions,18
+vrs_sampler_1100,hold_slack_ns,0.011402
+vrs_sampler_1100,lane_occupancy,0.9326
+vrs_sampler_1100,max_delays_ns,0.909
+vrs_sampler_1100,multicycles,7
+vrs_sampler_1100,period_ns,0.909
+vrs_sampler_1100,power_mw,71.3978
+vrs_sampler_1100,setup_slack_ns,0.022695
+vrs_sampler_1100,synth_cells,46277
+vrs_sampler_1100,timed_endpoints,41298
+vrs_sampler_1100,wire_length_um,330564
