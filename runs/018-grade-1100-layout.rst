@@ -219,3 +219,13 @@ separate its share from the tree builder's. The spread of register arrivals
 at SS is 268.2 to 310.4 ps. The
 drop fell by a quarter with the register files' straps, although the power
 rose by 9%.
+
+Picture
+-------
+
+``doc/layout_vt_1100.png`` is layout 5 drawn by ``scripts/vt_picture.tcl``
+(``make g1100-pictures``), which counted 3,642 SLVT cells of 51,423. The
+script was seen to fail on a DEF that does not exist, on one whose cells
+are all unplaced and on one without SLVT cells. It marks the SLVT cells by
+adding them to the viewer's selection, which ignores a name that it can't
+find; the script does not count what was selected.
