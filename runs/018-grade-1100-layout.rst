@@ -66,6 +66,13 @@ M6 runs east-west over the macro (the 1.0 GHz layout had 4, over banks W3
 and E0, run 011). The detailed router used the spare tracks and left no
 violation, and sign-off's routing and DRC checks passed.
 
+Hold cost: with the 10 ps margin the grade's repairs added 688 hold
+buffers after the tree and 83 after global route (layout 4; the 1.0 GHz
+part took 783 and 133). With 15 ps they added 1,794 and 415, which account
+for most of the 1,451 cells and 117.8 um2 between layouts 4 and 5. The
+faster cells themselves cost little hold: layout 4 already met the 10 ps
+margin at the flow's estimate, and its 3.7 ps at FF came from extraction.
+
 Classes
 -------
 

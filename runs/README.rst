@@ -287,3 +287,14 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 0
      - 51,423
      - 7,971
+   * - 020
+     - e2d70d2 (release 1.2), clean checkout, three releases
+     - 7
+     - make signoff --release, PASS for 1.0, 1.1 and 1.2
+     - +26.9 (1.0, 1.1), +22.7 (1.2)
+     - 0
+     - +6.8 (1.0), +9.3 (1.1), +11.4 (1.2)
+     -
+     - 0
+     - 48,955 (1.0), 49,003 (1.1), 51,423 (1.2)
+     - 7,731 (1.0), 7,734 (1.1), 7,971 (1.2)
