@@ -60,3 +60,13 @@ Figures from sign-off::
 Not checked here: the views read back in a context (``make view-check``),
 which ran on release 1.0 only (run 012), and the static drop at SS, which
 sign-off judges at TT (runs 018 and 019 give SS).
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 556e373 (this record's commit
+without this section), with the locked files copied in and an empty HOME,
+ended with exit 0 in 11.0 minutes. It now also took the grade through
+synthesis, global placement, the layout checks, equivalence of the placed
+netlist, the early sign-off (lock, placement: 5 passed) and the floorplan
+and scan check (13 of 13).
