@@ -68,5 +68,6 @@ CI
 without this section), with the locked files copied in and an empty HOME,
 ended with exit 0 in 11.0 minutes. It now also took the grade through
 synthesis, global placement, the layout checks, equivalence of the placed
-netlist, the early sign-off (lock, placement: 5 passed) and the floorplan
+netlist, the early sign-off (lock, placement, constrained, exceptions and sdc:
+5 passed) and the floorplan
 and scan check (13 of 13).
