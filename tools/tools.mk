@@ -23,3 +23,12 @@ ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 
 # EQUIVALENCE
 EQUIV_RUN = python3 tools/eqcheck/run.py
+
+# SPARE SIZING
+# A patch is synthesized alone to the spare kinds: models of the library's cells stand in for the patch's
+# own gates, and every cell but the spare masters is barred. Arguments: libraries, models, barred list,
+# patch netlist, output.
+patch_models = gatesyn models $(foreach lib,$(1),--lib $(lib)) -o $(2) > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
+patch_synth = gatesyn --top eco1_patch --threads 1 $(foreach lib,$(1),--lib $(lib)) \
+  $$(sed 's/^/--dont-use /' $(3)) -o $(5) $(4) -work cells --build-library cells $(2) > $(5).log 2>&1 \
+  || { tail -5 $(5).log; exit 1; }; grep -h "FLOW-040" $(5).log
