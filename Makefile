@@ -38,7 +38,7 @@ include tools/tools.mk
 include tools/scan_shift.mk
 include tools/reset_check.mk
 
-.PHONY: eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
+.PHONY: spare-plan spares spares-views release-views-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
 all: route
 
@@ -306,6 +306,92 @@ build/eco1/paths/func_%.log: $(ECO1_VIEWS)/$(DESIGN).spef scripts/eco_paths.tcl 
 eco1-paths: eco1-views
 	$(MAKE) --no-print-directory $(ECO1_PATH_LOGS)
 	@grep -h '^eco_paths: [SF]' $(ECO1_PATH_LOGS)
+
+# RELEASE 1.3: SPARE SIZING
+# ECO 1's patch, synthesized again to the spare kinds alone, sizes the gate part of the spare set. The
+# hold profile at FF of release 1.1, from its sign-off extraction, places the delay cells. The plan is
+# committed; make spare-plan builds it again and fails if it differs.
+SPARE_KINDS = flow/spare_kinds.txt
+SPARE_BASE = flow/spare_base.txt
+SPARE_PLAN = flow/spare_plan.tsv
+SPARE_BUILD = build/rel13/plan
+SPARE_PATCH_LIBS = $(foreach group,AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz \
+  SIMPLE_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz SEQ_LVT_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group))
+SPARE_HOLD_SPEF = build/signoff/$(DESIGN)-1.1/parasitics/FF.spef
+
+$(SPARE_BUILD)/patch_counts.tsv: $(ECO1_PLAN) $(SPARE_KINDS) scripts/spare_sizing.py tools/tools.mk
+	@mkdir -p $(@D)
+	$(call patch_models,$(SPARE_PATCH_LIBS),$(@D)/models.v)
+	python3 scripts/spare_sizing.py --kinds $(SPARE_KINDS) patch --plan $(ECO1_PLAN) --models $(@D)/models.v \
+	  --out $(@D)/patch.v --dont-use $(@D)/barred.txt
+	$(call patch_synth,$(SPARE_PATCH_LIBS),$(@D)/models.v,$(@D)/barred.txt,$(@D)/patch.v,$(@D)/patch_spares.v)
+	python3 scripts/spare_sizing.py --kinds $(SPARE_KINDS) count --netlist $(@D)/patch_spares.v --out $@
+
+$(SPARE_BUILD)/hold_%.tsv: $(ECO1_RESULTS)/6_final.def $(SPARE_HOLD_SPEF) scripts/hold_profile.tcl constraints/%.sdc
+	@mkdir -p $(@D)
+	PROFILE_DEF=$< PROFILE_SPEF=$(SPARE_HOLD_SPEF) PROFILE_SDC=constraints/$*.sdc PROFILE_MODE=$* PROFILE_CORNER=FF \
+	  PROFILE_LIMIT=20 PROFILE_OUT=$@.tmp PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/hold_profile.tcl > $(@D)/hold_$*.log 2>&1 \
+	  || { tail -5 $(@D)/hold_$*.log; exit 1; }
+	@grep -q '^HOLD PROFILE END' $(@D)/hold_$*.log || { echo "$*: the profile did not finish"; exit 1; }
+	mv $@.tmp $@
+
+$(SPARE_BUILD)/spare_plan.tsv: $(SPARE_BUILD)/patch_counts.tsv $(SPARE_BUILD)/hold_func.tsv $(SPARE_BUILD)/hold_shift.tsv \
+  $(ECO1_RESULTS)/6_final.def $(SPARE_KINDS) $(SPARE_BASE) scripts/spare_plan.py
+	$(CHECK_PYTHON) scripts/spare_plan.py --def $(ECO1_RESULTS)/6_final.def --kinds $(SPARE_KINDS) --base $(SPARE_BASE) \
+	  --patch $< --hold $(SPARE_BUILD)/hold_func.tsv $(SPARE_BUILD)/hold_shift.tsv --out $@ | tee $(@D)/spare_plan.log
+
+spare-plan: $(SPARE_BUILD)/spare_plan.tsv
+	cmp $< $(SPARE_PLAN) && echo "spare-plan: $(SPARE_PLAN) is up to date"
+
+# RELEASE 1.3: SPARE STAGE
+# The spares go into release 1.1's routed layout as a flow variant of their own. Nothing of the release
+# moves; only the tie nets and the clock leaves that gain a spare flop are routed.
+SPARES_VARIANT = rel13
+SPARES_DIR = $(ORFS_DIR)/results/asap7/$(DESIGN)/$(SPARES_VARIANT)
+SPARES_RESULTS = build/rel13/results
+SPARES_VIEWS = build/rel13/views
+SPARE_LIST = $(SPARES_VIEWS)/$(DESIGN)_spares.tsv
+
+$(STAMPS)/spares: $(ECO1_DIR)/6_final.gds $(ECO1_VIEWS)/$(DESIGN).spef $(SPARE_PLAN) flow/spares.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+$(SPARES_DIR)/6_1_fill.odb: $(STAMPS)/spares
+	@mkdir -p $(@D)
+	SPARE_OUT=$(abspath $(SPARES_DIR)) SPARE_SPEF=$(abspath $(ECO1_VIEWS)/$(DESIGN).spef) SPARE_PLAN=$(abspath $(SPARE_PLAN)) \
+	  SPARE_START=$(ECO1_VARIANT) SPARE_TIE_MASTER=TIELOx1_ASAP7_75t_L \
+	  $(ORFS) FLOW_VARIANT=$(SPARES_VARIANT) run RUN_SCRIPT=$(abspath flow/spares.tcl) RUN_LOG_NAME_STEM=spares
+	@count=$$(grep -c '^violation type' $(SPARES_DIR)/drc.rpt || true); \
+	if [ "$$count" != 0 ]; then \
+	  mv $@ $(SPARES_DIR)/6_1_fill-failed.odb; \
+	  echo "spares: $${count:-unknown number of} violations left, see $(SPARES_DIR)/drc.rpt"; exit 1; \
+	fi
+
+$(SPARES_DIR)/6_final.gds: $(SPARES_DIR)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(SPARES_VARIANT) do-6_report do-gds
+	cp $(ECO1_DIR)/scan_chains.json $(@D)/
+
+$(SPARES_RESULTS)/6_final.gds: $(SPARES_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(ECO1_NETLIST) $(@D)/1_synth.v
+	cp $(addprefix $(SPARES_DIR)/6_final.,odb def gds v) $(@D)/
+	cp $(SPARES_DIR)/6_1_fill.sdc $(@D)/6_final.sdc
+
+spares: $(SPARES_RESULTS)/6_final.gds
+
+# RELEASE 1.3: VIEWS
+# The release's views, and the spare list, which a metal-only ECO takes its spares from.
+$(SPARE_LIST): $(SPARES_RESULTS)/6_final.gds scripts/spare_list.py $(SPARE_KINDS)
+	@mkdir -p $(@D)
+	$(CHECK_PYTHON) scripts/spare_list.py --def $(SPARES_RESULTS)/6_final.def --kinds $(SPARE_KINDS) --out $@
+
+spares-views: $(SPARES_RESULTS)/6_final.gds $(SPARE_LIST)
+	$(MAKE) --no-print-directory views VIEWS=$(SPARES_VIEWS) VIEW_SOURCE=$(SPARES_DIR) VIEW_VARIANT=$(SPARES_VARIANT) \
+	  VIEW_STAMP=build/rel13/stamps/views
+
+release-views-1.3: spares-views
+	@mkdir -p views/1.3
+	cp $(addprefix $(SPARES_VIEWS)/,$(RELEASE_VIEWS) $(notdir $(SPARE_LIST))) views/1.3/
 
 # THE 1.1 GHZ GRADE
 # The grade lays out release 1.1's patched RTL again at 0.909 ns, in a build folder of its own, with its own
