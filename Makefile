@@ -38,7 +38,7 @@ include tools/tools.mk
 include tools/scan_shift.mk
 include tools/reset_check.mk
 
-.PHONY: spare-plan spares spares-views release-views-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
+.PHONY: spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
 all: route
 
@@ -393,6 +393,71 @@ release-views-1.3: spares-views
 	@mkdir -p views/1.3
 	cp $(addprefix $(SPARES_VIEWS)/,$(RELEASE_VIEWS) $(notdir $(SPARE_LIST))) views/1.3/
 
+# RELEASE 1.3: OWN CHECKS
+# The spare check holds the layout to the plan and the list; the spare finder gives ECO 1's gates, in
+# spare kinds and placed at their fan-in registers, the nearest free spares. The congestion report routes
+# release 1.1 and release 1.3 alike from scratch and counts overflowed edges over the macros.
+SPARE_COMMITTED_LIST = views/1.3/$(DESIGN)_spares.tsv
+
+spare-check: $(SPARE_LIST)
+	$(CHECK_PYTHON) scripts/check_spares.py --def $(SPARES_RESULTS)/6_final.def --start $(ECO1_RESULTS)/6_final.def \
+	  --list $(SPARE_LIST) --plan $(SPARE_PLAN)
+
+build/rel13/eco1_gates.tsv: $(SPARE_BUILD)/patch_counts.tsv $(SPARES_RESULTS)/6_final.gds scripts/spare_targets.py
+	$(CHECK_PYTHON) scripts/spare_targets.py --def $(SPARES_RESULTS)/6_final.def --kinds $(SPARE_KINDS) \
+	  --patch $(SPARE_BUILD)/patch_spares.v --out $@
+
+spare-finder: build/rel13/eco1_gates.tsv $(SPARE_LIST)
+	python3 scripts/spare_finder.py --spares $(SPARE_LIST) --gates $< --out build/rel13/eco1_spares.tsv | tail -1
+
+spares-floorplan: $(SPARES_RESULTS)/6_final.gds $(FLOORPLAN_DEF) $(SPARE_LIST)
+	$(CHECK_PYTHON) scripts/check_floorplan.py --def $(SPARES_RESULTS)/6_final.def --floorplan $(FLOORPLAN_DEF) \
+	  --settings flow/config.mk --chains $(SPARES_DIR)/scan_chains.json --spares $(SPARE_LIST)
+
+build/rel13/congestion/%.log: $(SPARES_RESULTS)/6_final.gds scripts/route_congestion.tcl
+	@mkdir -p $(@D)
+	CONGESTION_ODB=$(ORFS_DIR)/results/asap7/$(DESIGN)/$*/6_final.odb CONGESTION_REPORT=$(@D)/$*.rpt \
+	  $(PNR_EXE) -threads $(NUM_CORES) -exit scripts/route_congestion.tcl > $@.tmp 2>&1 || { tail -5 $@.tmp; exit 1; }
+	@grep -q '^CONGESTION END' $@.tmp || { echo "$*: the report did not finish"; exit 1; }
+	mv $@.tmp $@
+
+spares-congestion: build/rel13/congestion/$(ECO1_VARIANT).log build/rel13/congestion/$(SPARES_VARIANT).log
+	@for log in $^; do echo "$$(basename $$log .log): $$(grep '^route_congestion:' $$log)"; done
+
+spares-view-check: spares-views
+	$(MAKE) --no-print-directory view-check VIEWS=$(SPARES_VIEWS) RESULTS=$(SPARES_DIR) VIEW_CHECK_DIR=build/rel13/view-check
+
+# Each own check of the spares must reject its bad input in tests/cases/checks.
+SPARE_CASES = tests/cases/checks
+check-spare-inputs:
+	@mkdir -p $(BUILD)/ci
+	python3 scripts/check_spares.py --list-only --list $(SPARE_COMMITTED_LIST) --plan $(SPARE_PLAN)
+	$(CHECK_PYTHON) scripts/check_spares.py --def $(SPARE_CASES)/spares_good.def --start $(SPARE_CASES)/spares_good_start.def \
+	  --list $(SPARE_CASES)/spares_good_list.tsv --plan $(SPARE_CASES)/spares_good_plan.tsv
+	python3 scripts/check_spares.py --list-only --list $(SPARE_CASES)/spares_good_list.tsv --plan $(SPARE_CASES)/spares_good_plan.tsv
+	python3 scripts/spare_finder.py --spares $(SPARE_CASES)/spares_good_list.tsv --gates $(SPARE_CASES)/spare_gates_good.tsv \
+	  --out $(BUILD)/ci/spare_gates_good.tsv
+	if $(CHECK_PYTHON) scripts/check_spares.py --def $(SPARE_CASES)/spares_bad.def --start $(SPARE_CASES)/spares_good.def \
+	  --list $(SPARE_CASES)/spares_bad_list.tsv --plan $(SPARE_CASES)/spares_bad_plan.tsv > $(BUILD)/ci/bad_spares.log 2>&1; then \
+	  echo "check_spares passed a bad layout"; exit 1; fi
+	grep -q "spare_c01_nand2_0/A is on net n010, driven by u_f010/Y" $(BUILD)/ci/bad_spares.log
+	grep -q "spare_c02_nand2_0/Y is not open: its net patch_y also connects u_f003/B" $(BUILD)/ci/bad_spares.log
+	grep -q "clock net gclk of spare_c02_dff_0 is behind the clock gate u_icg" $(BUILD)/ci/bad_spares.log
+	grep -q "farther than 30.0 um from the nearest INV spare" $(BUILD)/ci/bad_spares.log
+	grep -q "spare_c01_inv_0 is centred at 7.4250, 3.9150, listed at 7.479" $(BUILD)/ci/bad_spares.log
+	grep -q "starting layout already holds 12 instances named spare_" $(BUILD)/ci/bad_spares.log
+	grep -q "check_spares: FAIL: 7 faults" $(BUILD)/ci/bad_spares.log
+	if python3 scripts/check_spares.py --list-only --list $(SPARE_CASES)/spares_bad_list_only.tsv \
+	  --plan $(SPARE_CASES)/spares_good_plan.tsv > $(BUILD)/ci/bad_spare_list.log 2>&1; then \
+	  echo "check_spares passed a bad list"; exit 1; fi
+	grep -q "cluster c02 lists 0 INV spares, the plan 1" $(BUILD)/ci/bad_spare_list.log
+	grep -q "spare_c02_dff_0 has no clock net" $(BUILD)/ci/bad_spare_list.log
+	grep -q "tie net spare_c01_inv_0_lo of spare_c01_inv_0_tie is shared" $(BUILD)/ci/bad_spare_list.log
+	grep -q "check_spares: FAIL: 5 faults" $(BUILD)/ci/bad_spare_list.log
+	if python3 scripts/spare_finder.py --spares $(SPARE_CASES)/spares_good_list.tsv --gates $(SPARE_CASES)/spare_gates_short.tsv \
+	  > $(BUILD)/ci/bad_spare_gates.log 2>&1; then echo "spare_finder found more NAND2 spares than the list holds"; exit 1; fi
+	grep -q "gate g_nand2 wants a NAND2, and all 2 NAND2 spares of the list are taken" $(BUILD)/ci/bad_spare_gates.log
+
 # THE 1.1 GHZ GRADE
 # The grade lays out release 1.1's patched RTL again at 0.909 ns, in a build folder of its own, with its own
 # flow settings, constraints and sign-off configuration. Any target of the flow runs for it as g1100-TARGET.
@@ -400,7 +465,8 @@ G1100_BUILD = build/g1100
 G1100_SIGNOFF_CONFIG = signoff/$(DESIGN)_1100.toml
 G1100 = BUILD=$(G1100_BUILD) FLOW_CONFIG=flow/config_1100.mk SDC_DIR=constraints/g1100 \
   RTL_FILES="$(ECO1_RTL_FILES)" SIGNOFF_CONFIG=$(G1100_SIGNOFF_CONFIG) RELEASE_VIEW_DIR=views/1.2 \
-  GRADE_FLOORPLAN_FILES="flow/pdn_1100.tcl flow/pin_place_1100.tcl views/1.1/vrs_sampler.lef"
+  GRADE_FLOORPLAN_FILES="flow/pdn_1100.tcl flow/pin_place_1100.tcl views/1.1/vrs_sampler.lef" \
+  VIEW_CHECK_SDC=tests/context/context_1100.sdc
 
 g1100-%: eco1-src
 	$(MAKE) --no-print-directory $* $(G1100)
@@ -491,6 +557,7 @@ release-views-1.1: eco1-views
 VIEW_CHECK_DIR ?= $(BUILD)/view-check
 VIEW_CHECK_CORNERS = ss ff
 VIEW_CHECK_TOLERANCE = 8
+VIEW_CHECK_SDC ?= tests/context/context.sdc
 VIEW_CHECK_NETLIST = $(VIEW_CHECK_DIR)/$(DESIGN)_context.v
 view_check_library_ss = SS
 view_check_library_ff = FF
@@ -512,9 +579,9 @@ $(VIEW_CHECK_DIR)/block_%.tsv $(VIEW_CHECK_DIR)/reference_%.tsv: $(RESULTS)/6_fi
 	mv $(VIEW_CHECK_DIR)/block_$*.tsv.tmp $(VIEW_CHECK_DIR)/block_$*.tsv
 
 $(VIEW_CHECK_DIR)/context_%.tsv: $(VIEW_CHECK_NETLIST) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_%.lib \
-  $(VIEW_CHECK_DIR)/reference_%.tsv tests/context/context_slack.tcl tests/context/context.sdc tests/context/port_slack.tcl
+  $(VIEW_CHECK_DIR)/reference_%.tsv tests/context/context_slack.tcl $(VIEW_CHECK_SDC) tests/context/port_slack.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) CONTEXT_CORNER=$(view_check_library_$*) BLOCK_LEF=$(VIEWS)/$(DESIGN).lef \
-	  BLOCK_LIB=$(VIEWS)/$(DESIGN)_$*.lib CONTEXT_NETLIST=$(VIEW_CHECK_NETLIST) \
+	  BLOCK_LIB=$(VIEWS)/$(DESIGN)_$*.lib CONTEXT_NETLIST=$(VIEW_CHECK_NETLIST) CONTEXT_SDC=$(VIEW_CHECK_SDC) \
 	  REFERENCE_ARRIVAL=$(VIEW_CHECK_DIR)/reference_$*.tsv SLACK_OUT=$@.tmp \
 	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit tests/context/context_slack.tcl > $(VIEW_CHECK_DIR)/context_$*.log 2>&1 \
 	  || { tail -5 $(VIEW_CHECK_DIR)/context_$*.log; exit 1; }
@@ -650,6 +717,7 @@ ci:
 	$(MAKE) --no-print-directory g1100-ci-flow
 	$(MAKE) --no-print-directory g1100-check-floorplan
 	$(MAKE) --no-print-directory check-bad-inputs
+	$(MAKE) --no-print-directory check-spare-inputs
 	$(MAKE) --no-print-directory reset-check RESET_CHECK_DIR=$(BUILD)/ci/reset-check
 
 # SIGN-OFF
@@ -676,12 +744,22 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1.0
 	$(MAKE) --no-print-directory signoff-1.1
 	$(MAKE) --no-print-directory signoff-1.2
+	$(MAKE) --no-print-directory signoff-1.3
 
 signoff-1.0: views
 	$(call release_signoff,$(RESULTS),$(VIEWS),$(RTL_FILES),$(SYNTH_DIR)/stages,$(BUILD),$(SIGNOFF_CONFIG),$(DESIGN))
 
 signoff-1.1: eco1-views
 	$(call release_signoff,$(ECO1_RESULTS),$(ECO1_VIEWS),$(ECO1_RTL_FILES),$(ECO1_SYNTH_DIR)/stages,build/eco1,$(ECO1_SIGNOFF_CONFIG),$(DESIGN)-1.1)
+
+# Release 1.3 runs the release's checks on its own layout, and the spare checks and the floorplan and scan
+# target check on it.
+signoff-1.3: spares-views
+	$(call release_signoff,$(SPARES_RESULTS),$(SPARES_VIEWS),$(ECO1_RTL_FILES),$(ECO1_SYNTH_DIR)/stages,build/rel13,signoff/$(DESIGN)_1_3.toml,$(DESIGN)-1.3)
+	$(MAKE) --no-print-directory spare-check
+	$(MAKE) --no-print-directory spare-finder
+	$(MAKE) --no-print-directory spares-floorplan
+	$(MAKE) --no-print-directory spares-congestion
 
 # The 1.1 GHz grade, from its own layout and views in its own build folder
 signoff-1.2:

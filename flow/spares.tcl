@@ -124,4 +124,4 @@ foreach inst [concat $spares $ties] {
 
 # The flow's final report and GDS merge take the layout from here.
 write_db $out/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/../$::env(SPARE_START)/6_1_fill.sdc $out/6_1_fill.sdc

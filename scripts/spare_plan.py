@@ -88,7 +88,9 @@ def clock_leaves(block):
 # CLUSTER CENTRES
 def choose_centres(block, cells, reach, step):
     """Greedy cover: every standard cell within reach (Manhattan) of a centre. Centres lie in the rows,
-    clear of the macros by 3 um."""
+    clear of the macros by 3 um. A centre in a channel between macros counts half, since the macros' pins
+    face those channels; cells deep in a channel still need one there. Returns the centres and those in
+    channels."""
     core = block.getCoreArea()
     x_low, y_low = layout_db.microns(block, core.xMin()), layout_db.microns(block, core.yMin())
     x_high, y_high = layout_db.microns(block, core.xMax()), layout_db.microns(block, core.yMax())
@@ -103,6 +105,13 @@ def choose_centres(block, cells, reach, step):
             if any(box[0] - 3 < x < box[2] + 3 and box[1] - 3 < y < box[3] + 3 for box in macros):
                 continue
             candidates.append((round(float(x), 3), round(float(y), 3)))
+
+    def in_channel(x, y):
+        left = [box for box in macros if box[2] <= x and box[1] - 3 <= y <= box[3]]
+        right = [box for box in macros if box[0] >= x and box[1] - 3 <= y <= box[3]]
+        return bool(left and right and min(box[0] for box in right) - max(box[2] for box in left) < 20)
+
+    channel = {point for point in candidates if in_channel(*point)}
     points = numpy.array(cells)
     uncovered = numpy.ones(len(points), dtype=bool)
     chosen = []
@@ -110,7 +119,7 @@ def choose_centres(block, cells, reach, step):
         best = None
         for x, y in candidates:
             near = (numpy.abs(points[:, 0] - x) + numpy.abs(points[:, 1] - y) <= reach) & uncovered
-            count = int(near.sum())
+            count = int(near.sum()) * (0.5 if (x, y) in channel else 1.0)
             if best is None or count > best[0]:
                 best = (count, x, y, near)
         if best is None or best[0] == 0:
@@ -126,7 +135,7 @@ def choose_centres(block, cells, reach, step):
             covered |= numpy.abs(points[:, 0] - x) + numpy.abs(points[:, 1] - y) <= reach
         if covered.all():
             chosen = rest
-    return sorted(chosen)
+    return sorted(chosen), channel
 
 
 def main():
@@ -174,17 +183,18 @@ def main():
     print(f"{SCRIPT}: {len(cells)} standard cells, sample sender's {len(sender)} registers centred at "
           f"({sender_x:.1f}, {sender_y:.1f}) um")
 
-    centres = choose_centres(block, cells, args.reach, args.step)
+    centres, channel = choose_centres(block, cells, args.reach, args.step)
     names = [f"c{index:02d}" for index in range(len(centres))]
-    print(f"{SCRIPT}: {len(centres)} clusters cover every standard cell within {args.reach} um")
+    print(f"{SCRIPT}: {len(centres)} clusters cover every standard cell within {args.reach} um, "
+          f"{sum(1 for centre_point in centres if centre_point in channel)} of them in channels between macros")
     plan = {name: Counter(base) for name in names}
 
     # PATCH GATES
     # The clusters nearest the sender hold one whole patch between them, and the block twice that.
     by_sender = sorted(names, key=lambda name: abs(centres[names.index(name)][0] - sender_x)
                        + abs(centres[names.index(name)][1] - sender_y))
-    near = by_sender[:args.sender_clusters]
-    others = by_sender[args.sender_clusters:]
+    near = [name for name in by_sender if centres[names.index(name)] not in channel][:args.sender_clusters]
+    others = [name for name in by_sender if name not in near]
     for kind, count in patch.items():
         for index in range(max(0, count - sum(plan[name][kind] for name in near))):
             plan[near[index % len(near)]][kind] += 1

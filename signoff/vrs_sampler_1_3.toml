@@ -24,10 +24,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 except = ["spare_*"]
 reason = "the spare cells and their tie cells are new cells, and each spare flop is a new register and a new sink on a clk leaf net"
 
-# Bounds from flow/spare_plan.tsv, set before the stage was run: 806 spares and a tie cell for each
+# Bounds from flow/spare_plan.tsv, set before the stage was run: 807 spares and a tie cell for each
 [[goal]]
 figure = "cells_added"
-max = 1612
+max = 1614
 
 # Nothing of release 1.1 is removed, resized or moved: its cells are locked while the spares are legalized
 [[goal]]
@@ -42,11 +42,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The plan's 806 tie nets and 31 clock leaf nets that gain a spare flop, and half as many again for
+# The plan's 807 tie nets and 29 clock leaf nets that gain a spare flop, and half as many again for
 # neighbours that the router lays anew
 [[goal]]
 figure = "nets_rerouted"
-max = 1256
+max = 1254
 
 # HAND-OFF VIEWS
 [[rebuilt]]
