@@ -118,6 +118,7 @@ class Checks:
         self.block = None
         self.floorplan = None
         self.chains = None
+        self.spares = set()
 
     def load(self):
         self.settings = read_settings(self.args.settings)
@@ -135,7 +136,21 @@ class Checks:
             self.chains = json.loads(self.args.chains.read_text())["chains"]
         except (ValueError, KeyError) as error:
             raise Broken(f"chain list {self.args.chains} cannot be read ({error})")
-        return f"{self.block.getName()}, {len(self.block.getInsts())} instances, {len(self.chains)} chains listed"
+        # Spare flops stay out of the chains and off scan_en until a metal change stitches them in.
+        if self.args.spares:
+            if not self.args.spares.is_file():
+                raise Broken(f"no spare list at {self.args.spares}")
+            for line in self.args.spares.read_text().splitlines():
+                fields = line.split("\t")
+                if line.startswith("#") or fields[0] == "instance":
+                    continue
+                if len(fields) < 2:
+                    raise Broken(f"spare list {self.args.spares} cannot be read at '{line}'")
+                if self.block.findInst(fields[0]) is None:
+                    raise Broken(f"spare {fields[0]} is not in the layout")
+                self.spares.add(fields[0])
+        spares = f", {len(self.spares)} spare cells exempt" if self.spares else ""
+        return f"{self.block.getName()}, {len(self.block.getInsts())} instances, {len(self.chains)} chains listed{spares}"
 
     # FLOORPLAN
     def utilization(self):
@@ -321,13 +336,16 @@ class Checks:
                     raise Broken(f"synchronizer flop {name} in chain {chain['index']}")
                 if name in listed:
                     raise Broken(f"{name} is in chains {listed[name]} and {chain['index']}")
+                if name in self.spares:
+                    raise Broken(f"spare {name} is in chain {chain['index']}")
                 if name not in scan_flops:
                     raise Broken(f"{name} of chain {chain['index']} is no scan flop of the layout")
                 listed[name] = chain["index"]
-        missing = sorted(scan_flops - set(listed))
+        missing = sorted(scan_flops - set(listed) - self.spares)
         if missing:
             raise Broken(f"{len(missing)} scan flops are in no chain, such as {missing[0]}")
-        return f"{len(listed)} scan flops, each in one chain"
+        exempt = len(scan_flops & self.spares)
+        return f"{len(listed)} scan flops, each in one chain" + (f", {exempt} spare flops in none" if exempt else "")
 
     def chain_wiring(self):
         block = self.block
@@ -382,6 +400,8 @@ class Checks:
                 inst = iterm.getInst()
                 master = inst.getMaster().getName()
                 if iterm.getMTerm().getName() == "SE" and (master.startswith("SDFH") or master.startswith("ICG")):
+                    if inst.getName() in self.spares:
+                        raise Broken(f"scan_en reaches the spare {inst.getName()}, whose enable should be tied")
                     if inversions % 2:
                         raise Broken(f"scan_en reaches {inst.getName()} inverted")
                     reached.add(inst.getName())
@@ -391,7 +411,7 @@ class Checks:
                 else:
                     raise Broken(f"scan_en drives {inst.getName()}/{iterm.getMTerm().getName()} ({master})")
         expected = {inst.getName() for inst in self.block.getInsts()
-                    if inst.getMaster().getName().startswith(("SDFH", "ICG"))}
+                    if inst.getMaster().getName().startswith(("SDFH", "ICG")) and inst.getName() not in self.spares}
         if expected - reached:
             raise Broken(f"{len(expected - reached)} scan flops or clock gates miss scan_en, such as {sorted(expected - reached)[0]}")
         if widest > SCAN_ENABLE_FANOUT:
@@ -405,6 +425,7 @@ def main():
     parser.add_argument("--floorplan", required=True, type=Path, help="floorplan stage, as DEF or .odb")
     parser.add_argument("--settings", type=Path, nargs="+", help="the flow's make settings, base first")
     parser.add_argument("--chains", required=True, type=Path)
+    parser.add_argument("--spares", type=Path, help="spare list, whose flops are exempt from the chain checks")
     parser.add_argument("--utilization", type=float, default=48.0)
     parser.add_argument("--aspect", type=float, default=4.0)
     parser.add_argument("--macros", type=int, default=10)
