@@ -45,7 +45,10 @@ foreach {name inst} {regfile_hi u_ray_queue.u_regfile_hi.u_mem regfile_lo u_ray_
   set pitch [expr {round(1.08 * $dbu)}]
   set first [expr {$core_x + round(0.3 * $dbu)}]
   set offset [expr {(($first - [$box xMin]) % $pitch + $pitch) % $pitch}]
-  define_pdn_grid -name $name -macro -instances $inst -halo {0 0 0 0} -voltage_domains CORE
+  # The instance list is read as a pattern, so the name is anchored and its dots escaped; unanchored it also
+  # took the tie cells named after the file (u_mem_40 and on).
+  set pattern "^[string map {. \\.} $inst]\$"
+  define_pdn_grid -name $name -macro -instances $pattern -halo {0 0 0 0} -voltage_domains CORE
   add_pdn_stripe -grid $name -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset [expr {double($offset) / $dbu}]
   add_pdn_connect -grid $name -layers {M4 M5}
   add_pdn_connect -grid $name -layers {M5 M6}
