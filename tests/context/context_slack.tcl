@@ -45,8 +45,13 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 # The clocks are propagated so that the block's clock pins see the drive delay of the BUFx2, as the
-# block's registers and reference pins do.
-source $here/context.sdc
+# block's registers and reference pins do. A grade names its own constraints in CONTEXT_SDC.
+set context_sdc [expr {[info exists ::env(CONTEXT_SDC)] ? $::env(CONTEXT_SDC) : "$here/context.sdc"}]
+if {![file isfile $context_sdc]} {
+  puts "context_slack: FAIL: no file at $context_sdc"
+  exit 1
+}
+source $context_sdc
 set_propagated_clock [all_clocks]
 
 # PORTS
