@@ -550,6 +550,104 @@ the macros' M4 stripes; M8 and M9 carry the block grid, and the supply pins
 are the M9 straps. Signals route on M1 to M7. Static drop must stay within
 3% of the supply on each rail, with 2 mW added for each SRAM macro.
 
+Spare cells
+-----------
+
+Release 1.3 carries spare cells, so that a fix found after tape-out can be
+made in metal alone. The spares are placed into release 1.1's routed layout
+with nothing of it moved, and each sits unused with its inputs tied and its
+outputs open until a metal-only ECO wires it in.
+
+The set is sized from the one functional change that the block has had.
+ECO 1's 48 gates (29 OA332, 3 OA222, 8 AND4, 8 inverters), synthesised
+again to the spare kinds alone, become 90 gates: 48 OAI22 and 42 OR2. The
+block holds at least twice that patch, and the three clusters nearest the
+sample sender, where ECO 1 was made, hold one whole patch between them.
+Every cluster also holds one of each other kind, so that any fix has its
+gate kinds within reach. Run 015's 48 hold buffers were the release's
+hold round over 42 endpoints spread over the block, not part of the patch,
+so the delay cells follow release 1.1's hold profile at FF instead. Each
+of the 101 endpoints with less than 11 ps of hold slack at FF (within
+2 ps of the worst) counts to its nearest cluster, and each cluster gets
+one delay cell for every two of them on top of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Each cluster
+     - Block
+     - Reason
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 76 each
+     - two-input gates of both polarities for any new term
+   * - AND2, OR2
+     - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - 38, 84
+     - non-inverting forms; OR2 is half of ECO 1's patch
+   * - AOI21, OAI21, AOI22
+     - ``x1``
+     - 1 each
+     - 38 each
+     - complex gates for a mux or an and-or term in one cell
+   * - OAI22
+     - ``OAI22x1``
+     - 1
+     - 96
+     - half of ECO 1's patch
+   * - XOR2, XNOR2
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - 38 each
+     - parity and tag fields
+   * - INV, BUF
+     - ``INVx1``, ``BUFx2``
+     - 2, 1
+     - 76, 38
+     - polarity and drive
+   * - DLY
+     - ``HB4xp67``
+     - 1 and the hold share
+     - 95
+     - hold fixes, the flow's own hold cell
+   * - DFF
+     - ``SDFHx1``
+     - 1
+     - 38
+     - new state, the block's only scan flop
+
+Every spare is LVT, like the cells it would join. There are 807 spares in
+38 clusters (1.65% of the 48,852 standard cells), and every kind lies
+within 30 um (Manhattan) of every standard cell. The clusters are chosen to
+reach every cell within 24 um, which leaves 6 um for legalization. A centre
+in a channel between two macros counts half in that choice, since the
+macros' pins face those channels, and the sender's clusters stay out of
+them. Six clusters still sit in channels, where cells deep in a channel lie
+more than 24 um from any point outside it, and each holds only the base
+set.
+
+Each spare has a tie cell (``TIELOx1``) of its own on all its signal
+inputs, so that a metal change can cut one spare free without touching
+another. The spares and their tie cells are named ``spare_CLUSTER_KIND_N``
+and ``spare_CLUSTER_KIND_N_tie``, the tie nets ``spare_CLUSTER_KIND_N_lo``,
+and no cell of release 1.1 has the prefix ``spare_``.
+
+A spare flop must be clocked: one whose clock pin is tied is an unclocked
+register, and one that a metal change joins to the tree later gets a leaf
+stub that no buffer drives, since a metal change can add no buffer. Each
+spare flop therefore hangs on an ungated ``clk`` leaf net near its cluster,
+with D, SI and SE tied low. The tree's buffers stay as they are. The flops
+are scan flops, so that a metal change can stitch one into a chain with
+the state it adds, and they stay out of the chains until then.
+
+The spares carry ``dont_touch`` in the database, so that no repair reuses
+or removes them; the flag is set last, after the supplies are connected,
+because the supply connection skips ``dont_touch`` cells.
+
 The 1.1 GHz grade
 -----------------
 

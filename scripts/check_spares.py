@@ -339,6 +339,14 @@ def check_layout(report, args, spares, ties, plan_masters, tie_kinds):
         sinks = [load for load in loads(net) if not is_spare(load.getInst())]
         if not sinks:
             report.fail("clock", f"clock net {name} has no sink beside the spares")
+        # A leaf drives flops alone. A net that also feeds a clock gate, a buffer or a macro lies higher in
+        # the tree, so a flop there is clocked early against its neighbours.
+        higher = [load.getInst() for load in sinks if not load.getInst().getMaster().isSequential()
+                  or load.getInst().getMaster().getName().startswith("ICG")]
+        if higher:
+            report.fail("clock", f"clock net {name} of {', '.join(owners)} is no leaf: it also drives "
+                        f"{higher[0].getName()} ({higher[0].getMaster().getName()})"
+                        + (f" and {len(higher) - 1} more" if len(higher) > 1 else ""))
         print(f"{name:24} {stages[0]:28} {len(sinks):6d} {len(owners):6d} {len(stages):6d}")
 
     # Reach of every kind
