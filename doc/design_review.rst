@@ -266,3 +266,71 @@ runs are named by their ``+test`` argument.
      - lock check on checkouts of 4f71180 and 08eb084, with and without the
        locked files (README, Releases); run 020 rebuilds 1.0 and 1.1 byte
        for byte from the grade's commit
+   * - P1
+     - A spare or tie cell is a new cell to ``[frozen]``: under ``logic`` it
+       is a cell that the netlist did not have, and a spare flop is a new
+       register and a new sink under ``clock_tree``, so the frozen check
+       of release 1.1's layout fails on every spare.
+     - high
+     - The spares and tie cells share the prefix ``spare_``, which no cell
+       of release 1.1 has, and ``except`` names that prefix alone, with
+       its reason. The goals bound what the prefix may add: 1,614 cells,
+       nothing removed, resized or moved, and 1,245 nets rerouted.
+     - sign-off frozen and goals (run 022); the spare check's start check
+       (no ``spare_`` cell in release 1.1)
+   * - P2
+     - A spare flop with its clock pin tied is an unclocked register, which
+       sign-off's ``constrained`` check fails; one that a metal change joins
+       to the tree later gets a leaf stub that no buffer drives. On the
+       first layout, 17 of the 29 nets that clocked spare flops also fed
+       clock gates, so those flops arrived up to 60 ps before their
+       neighbours (clock skew 118.9 ps against 20.6 ps).
+     - high
+     - Each spare flop hangs on an ungated ``clk`` leaf that drives flops
+       alone, at most two spare flops a leaf, with its data inputs tied.
+       The spare check fails a clock net that is gated, comes from another
+       port or also feeds a clock gate, a buffer or a macro.
+     - sign-off constrained and clocks, spare check (run 022, first layout
+       rejected)
+   * - P3
+     - Spare scan flops that are in no chain and whose SE is tied break the
+       floorplan and scan target check: every scan flop must be in one
+       chain and reached by ``scan_en``.
+     - medium
+     - The check takes the spare list as its exemption for chain members,
+       the scan-enable reach and chain balance, and fails if a spare is in a
+       chain or reached by ``scan_en``. It runs on release 1.3's final
+       layout and chain list. The integration notes give the stitch rule.
+     - ``make spares-floorplan`` (fails without the list: 38 scan flops in
+       no chain)
+   * - P4
+     - ``dont_touch`` makes the supply connection skip a cell with only a
+       warning, so a spare flagged before ``global_connect`` has no
+       supplies; and a later ECO that keeps the flag cannot use the spare.
+     - medium
+     - The stage connects the supplies, then sets ``dont_touch`` on the
+       spares and tie nets as the last edit before the database is
+       written. The integration notes say that a metal-only ECO clears it
+       on each spare and tie net that it uses.
+     - sign-off lvs and grid (every spare on the supplies), run 022
+   * - P5
+     - Sizing the spares on ECO 1's 48 gates and 48 hold buffers would size
+       the gates on a patch that synthesis never gives in spare kinds, and
+       count the release's hold round, spread over 42 endpoints, as part of
+       a patch.
+     - medium
+     - The patch alone is synthesised again to the spare kinds (90 gates:
+       48 OAI22, 42 OR2); the block holds twice that and the sender's three
+       clusters one. The delay cells follow release 1.1's hold profile at
+       FF: one for every two of the 101 endpoints under 11 ps, at the
+       nearest cluster.
+     - ``make spare-plan``; spare finder on ECO 1's gates (run 022)
+   * - P6
+     - Release 1.1's drop is 2.145% at TT against the block's share of
+       2.15%, at a point between the register files, where the 30 um rule
+       puts a cluster. Any added current there can take the drop over.
+     - high
+     - The spare gates are held by their ties and never switch, so they add
+       leakage alone; the spare flops add their clock pins' current. The
+       drop is judged on the final layout at TT and SS.
+     - sign-off ir at TT and at SS (``-D power_corner=SS``), run 022

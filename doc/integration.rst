@@ -113,6 +113,76 @@ GDS, SPEF, SDCs, Liberty views and chain list, and by closing its own logic
 around the block at 0.909 ns with the budgets above. The floorplan and the
 supply design need no change.
 
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 is release 1.1 with 807 spare cells and their tie cells placed
+into its routed layout, for a later metal-only ECO. Nothing of release 1.1
+moved: the spares went into free sites, only their tie nets and the clock
+leaves that gained a spare flop were routed, and the fill was placed again
+around them (run 022). ``make spares-views`` writes the views under
+``build/rel13/views/``; the LEF, the two Liberty views and the spare list
+(``vrs_sampler_spares.tsv``) are committed under ``views/1.3/``.
+
+The chip sees no change of function, pins or supply design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3 against release 1.1
+   * - LEF abstract
+     - equal, byte for byte
+   * - Liberty views
+     - the same arcs within a few ps; the clock leaves that carry spare
+       flops arrive up to a few ps later (run 022)
+   * - netlist, GDS, SPEF
+     - 807 spares and 807 tie cells added, 23 clock leaf nets and the new tie
+       nets routed; every other cell in its place
+   * - SDCs, scan chains, chain list
+     - unchanged; the spare flops are in no chain
+   * - power at the workload
+     - see run 022; the spares do not switch, and the spare flops' clock
+       pins add a little clock power
+   * - static drop at TT
+     - within the block's share of 2.15%
+
+A chip built with release 1.1 takes release 1.3 by swapping the netlist,
+GDS, SPEF and Liberty views.
+
+Metal-only ECO on release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only ECO changes wires and vias alone, on M1 to M7 for signals, and
+keeps every base layer (diffusion, poly, gate cuts and implants) as it is:
+no cell is added, removed, moved, resized or swapped to another threshold
+flavour. It takes its gates from the spare list:
+
+- ``scripts/spare_finder.py`` gives each gate of a patch (a kind and a
+  target place) the nearest free spare of its kind, and fails if a kind runs
+  out. ECO 1's patch, in spare kinds and placed at its fan-in registers,
+  found every gate a spare within 40.8 um.
+- A spare is freed by cutting its inputs from its own tie net; the tie cell
+  then stays, with an open output. Its outputs are open until the ECO wires
+  them.
+- The spares and their tie nets carry ``dont_touch`` in the database. The
+  ECO clears it on each spare and tie net that it uses, and on no other.
+- A spare flop is already clocked from an ungated ``clk`` leaf. It must not
+  be moved to another clock net: the wire to it is part of that leaf's
+  balance.
+- The spare flops are scan flops (``SDFHx1``, output QN) with D, SI and SE
+  tied low. A flop that the ECO puts to use is stitched into a chain in the
+  same change: its SI from the previous flop of the chain, its QN to the
+  next, and its SE to the ``scan_en`` net of its neighbours. The chain list
+  must be written again with the new flop, its place in shift order and
+  the chain's polarity (QN adds an inversion).
+- Chain balance: the fifteen ``clk`` chains hold 659 or 660 flops against a
+  limit of 700. A stitch puts each new flop into the shortest chain that
+  passes near it, so that every ``clk`` chain stays within one flop of the
+  others and at most 700 long.
+- Unused spare flops stay out of the chains, with SE tied, so that shift
+  never reaches them.
+
 Views
 -----
 
