@@ -22,9 +22,12 @@ foreach net [$block getNets] {
 }
 foreach category [$block getMarkerCategories] { odb::dbMarkerCategory_destroy $category }
 
+# A report left from an earlier run must not be read as this one's.
+file delete -force $::env(CONGESTION_REPORT)
+
 # The flow's own layers and rounds; no timing, so that every layout is routed alike.
 set_routing_layers -signal M2-M7
-global_route -congestion_report_file $::env(CONGESTION_REPORT) -congestion_iterations 30 -critical_nets_percentage 0 \
+global_route -congestion_report_file $::env(CONGESTION_REPORT) -congestion_iterations 30 -critical_nets_percentage 0 -verbose \
   -allow_congestion
 
 # EDGES BY PLACE
@@ -36,11 +39,19 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
   }
 }
-set report [open $::env(CONGESTION_REPORT)]
+# The router writes the report only when edges overflow, and then also keeps markers in the database.
 set over 0
 set elsewhere 0
 set total 0
-foreach line [split [read $report] "\n"] {
+set lines {}
+if {[file isfile $::env(CONGESTION_REPORT)]} {
+  set report [open $::env(CONGESTION_REPORT)]
+  set lines [split [read $report] "\n"]
+  close $report
+} elseif {[$block findMarkerCategory "Global route"] ne "NULL"} {
+  fail "the router kept congestion markers but wrote no report"
+}
+foreach line $lines {
   if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} continue
   incr total
   set x [expr {($x1 + $x2) / 2}]
@@ -52,6 +63,5 @@ foreach line [split [read $report] "\n"] {
   }
   if {$inside} { incr over } else { incr elsewhere }
 }
-close $report
 puts "route_congestion: $total overflowed edges, $over over the macros, $elsewhere elsewhere"
 puts "CONGESTION END"
