@@ -38,7 +38,7 @@ include tools/tools.mk
 include tools/scan_shift.mk
 include tools/reset_check.mk
 
-.PHONY: spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
+.PHONY: spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
 all: route
 
@@ -318,6 +318,8 @@ SPARE_BUILD = build/rel13/plan
 SPARE_PATCH_LIBS = $(foreach group,AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz \
   SIMPLE_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz SEQ_LVT_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group))
 SPARE_HOLD_SPEF = build/signoff/$(DESIGN)-1.1/parasitics/FF.spef
+# Release 1.1's worst static drop at TT, between the register files (sign-off ir, run 015)
+SPARE_DROP_SPOT = 240.543,71.55
 
 $(SPARE_BUILD)/patch_counts.tsv: $(ECO1_PLAN) $(SPARE_KINDS) scripts/spare_sizing.py tools/tools.mk
 	@mkdir -p $(@D)
@@ -339,7 +341,8 @@ $(SPARE_BUILD)/hold_%.tsv: $(ECO1_RESULTS)/6_final.def $(SPARE_HOLD_SPEF) script
 $(SPARE_BUILD)/spare_plan.tsv: $(SPARE_BUILD)/patch_counts.tsv $(SPARE_BUILD)/hold_func.tsv $(SPARE_BUILD)/hold_shift.tsv \
   $(ECO1_RESULTS)/6_final.def $(SPARE_KINDS) $(SPARE_BASE) scripts/spare_plan.py
 	$(CHECK_PYTHON) scripts/spare_plan.py --def $(ECO1_RESULTS)/6_final.def --kinds $(SPARE_KINDS) --base $(SPARE_BASE) \
-	  --patch $< --hold $(SPARE_BUILD)/hold_func.tsv $(SPARE_BUILD)/hold_shift.tsv --out $@ | tee $(@D)/spare_plan.log
+	  --patch $< --hold $(SPARE_BUILD)/hold_func.tsv $(SPARE_BUILD)/hold_shift.tsv --drop-spot $(SPARE_DROP_SPOT) \
+	  --out $@ | tee $(@D)/spare_plan.log
 
 spare-plan: $(SPARE_BUILD)/spare_plan.tsv
 	cmp $< $(SPARE_PLAN) && echo "spare-plan: $(SPARE_PLAN) is up to date"
@@ -385,9 +388,11 @@ $(SPARE_LIST): $(SPARES_RESULTS)/6_final.gds scripts/spare_list.py $(SPARE_KINDS
 	@mkdir -p $(@D)
 	$(CHECK_PYTHON) scripts/spare_list.py --def $(SPARES_RESULTS)/6_final.def --kinds $(SPARE_KINDS) --out $@
 
+SPARES_VIEW_ARGS = VIEWS=$(SPARES_VIEWS) VIEW_SOURCE=$(SPARES_DIR) VIEW_VARIANT=$(SPARES_VARIANT) \
+  VIEW_STAMP=build/rel13/stamps/views
+
 spares-views: $(SPARES_RESULTS)/6_final.gds $(SPARE_LIST)
-	$(MAKE) --no-print-directory views VIEWS=$(SPARES_VIEWS) VIEW_SOURCE=$(SPARES_DIR) VIEW_VARIANT=$(SPARES_VARIANT) \
-	  VIEW_STAMP=build/rel13/stamps/views
+	$(MAKE) --no-print-directory views $(SPARES_VIEW_ARGS)
 
 release-views-1.3: spares-views
 	@mkdir -p views/1.3
@@ -425,7 +430,17 @@ spares-congestion: build/rel13/congestion/$(ECO1_VARIANT).log build/rel13/conges
 	@for log in $^; do echo "$$(basename $$log .log): $$(grep '^route_congestion:' $$log)"; done
 
 spares-view-check: spares-views
-	$(MAKE) --no-print-directory view-check VIEWS=$(SPARES_VIEWS) RESULTS=$(SPARES_DIR) VIEW_CHECK_DIR=build/rel13/view-check
+	$(MAKE) --no-print-directory view-check $(SPARES_VIEW_ARGS) VIEW_CHECK_DEF=$(SPARES_RESULTS)/6_final.def \
+	  VIEW_CHECK_DIR=build/rel13/view-check
+
+# The picture marks the spare and tie cells of the routed layout.
+build/rel13/pictures/layout_spares.png: $(SPARES_RESULTS)/6_final.gds scripts/spare_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(abspath $(SPARES_RESULTS)/6_final.def) \
+	  PICTURE_OUT=$(abspath $(@:.png=_rgb.png)) $(OPENROAD) -no_init -exit scripts/spare_picture.tcl
+	magick $(@:.png=_rgb.png) +dither -colors 64 PNG8:$@
+
+spares-picture: build/rel13/pictures/layout_spares.png
 
 # Each own check of the spares must reject its bad input in tests/cases/checks.
 SPARE_CASES = tests/cases/checks
@@ -558,6 +573,7 @@ VIEW_CHECK_DIR ?= $(BUILD)/view-check
 VIEW_CHECK_CORNERS = ss ff
 VIEW_CHECK_TOLERANCE = 8
 VIEW_CHECK_SDC ?= tests/context/context.sdc
+VIEW_CHECK_DEF ?= $(RESULTS)/6_final.def
 VIEW_CHECK_NETLIST = $(VIEW_CHECK_DIR)/$(DESIGN)_context.v
 view_check_library_ss = SS
 view_check_library_ff = FF
@@ -567,10 +583,10 @@ $(VIEW_CHECK_NETLIST): $(VIEWS)/$(DESIGN).lef tests/context/top_netlist.py
 	python3 tests/context/top_netlist.py --lef $< --cell $(DESIGN) --top $(DESIGN)_context --out $@
 
 # Besides the slack, the block's session writes the clock arrival at each reference pin for the context.
-$(VIEW_CHECK_DIR)/block_%.tsv $(VIEW_CHECK_DIR)/reference_%.tsv: $(RESULTS)/6_final.def $(VIEWS)/$(DESIGN).spef \
+$(VIEW_CHECK_DIR)/block_%.tsv $(VIEW_CHECK_DIR)/reference_%.tsv: $(VIEW_CHECK_DEF) $(VIEWS)/$(DESIGN).spef \
   $(SDC_DIR)/func.sdc tests/context/block_slack.tcl tests/context/port_slack.tcl
 	@mkdir -p $(@D)
-	BLOCK_DEF=$(RESULTS)/6_final.def BLOCK_SPEF=$(VIEWS)/$(DESIGN).spef BLOCK_SDC=$(SDC_DIR)/func.sdc \
+	BLOCK_DEF=$(VIEW_CHECK_DEF) BLOCK_SPEF=$(VIEWS)/$(DESIGN).spef BLOCK_SDC=$(SDC_DIR)/func.sdc \
 	  BLOCK_CORNER=$(view_check_library_$*) PLATFORM_DIR=$(PLATFORM_DIR) SLACK_OUT=$(VIEW_CHECK_DIR)/block_$*.tsv.tmp \
 	  ARRIVAL_OUT=$(VIEW_CHECK_DIR)/reference_$*.tsv.tmp \
 	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit tests/context/block_slack.tcl > $(VIEW_CHECK_DIR)/block_$*.log 2>&1 \

@@ -42,11 +42,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The plan's 807 tie nets and 23 clock leaf nets that gain a spare flop, and half as many again for
+# The plan's 807 tie nets and 18 clock leaf nets that gain a spare flop, and half as many again for
 # neighbours that the router lays anew
 [[goal]]
 figure = "nets_rerouted"
-max = 1245
+max = 1238
 
 # HAND-OFF VIEWS
 [[rebuilt]]
