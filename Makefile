@@ -38,7 +38,7 @@ include tools/tools.mk
 include tools/scan_shift.mk
 include tools/reset_check.mk
 
-.PHONY: spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
+.PHONY: spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
 all: route
 
@@ -442,6 +442,27 @@ build/rel13/pictures/layout_spares.png: $(SPARES_RESULTS)/6_final.gds scripts/sp
 
 spares-picture: build/rel13/pictures/layout_spares.png
 
+# Clock arrival and hold on the leaves that carry spare flops, in release 1.1 and release 1.3, from each
+# release's sign-off extraction.
+SPARE_LEAF_TABLES = $(foreach corner,FF SS,build/rel13/leaves/rel11_$(corner).tsv build/rel13/leaves/rel13_$(corner).tsv)
+spare_leaf_def_rel11 = $(ECO1_RESULTS)/6_final.def
+spare_leaf_def_rel13 = $(SPARES_RESULTS)/6_final.def
+spare_leaf_spef_rel11 = build/signoff/$(DESIGN)-1.1/parasitics
+spare_leaf_spef_rel13 = build/signoff/$(DESIGN)-1.3/parasitics
+
+build/rel13/leaves/%.tsv: $(SPARE_COMMITTED_LIST) scripts/spare_leaves.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	LEAVES_DEF=$(spare_leaf_def_$(word 1,$(subst _, ,$*))) LEAVES_SPEF=$(spare_leaf_spef_$(word 1,$(subst _, ,$*)))/$(word 2,$(subst _, ,$*)).spef \
+	  LEAVES_SDC=constraints/func.sdc LEAVES_CORNER=$(word 2,$(subst _, ,$*)) LEAVES_NETS=$(SPARE_COMMITTED_LIST) \
+	  LEAVES_OUT=$@.tmp PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/spare_leaves.tcl \
+	  > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+	@grep -q '^SPARE LEAVES END' $(@D)/$*.log || { echo "$*: the report did not finish"; exit 1; }
+	mv $@.tmp $@
+
+spare-leaves: $(SPARE_LEAF_TABLES)
+	@for corner in FF SS; do echo "leaves at $$corner: release 1.1 | release 1.3"; \
+	  paste build/rel13/leaves/rel11_$$corner.tsv build/rel13/leaves/rel13_$$corner.tsv | cut -f1-6,9-13; done
+
 # Each own check of the spares must reject its bad input in tests/cases/checks.
 SPARE_CASES = tests/cases/checks
 check-spare-inputs:
@@ -461,7 +482,8 @@ check-spare-inputs:
 	grep -q "farther than 30.0 um from the nearest INV spare" $(BUILD)/ci/bad_spares.log
 	grep -q "spare_c01_inv_0 is centred at 7.4250, 3.9150, listed at 7.479" $(BUILD)/ci/bad_spares.log
 	grep -q "starting layout already holds 12 instances named spare_" $(BUILD)/ci/bad_spares.log
-	grep -q "check_spares: FAIL: 7 faults" $(BUILD)/ci/bad_spares.log
+	grep -q "clock net clknet_1_0 of spare_c01_dff_0 is no leaf: it also drives u_icg" $(BUILD)/ci/bad_spares.log
+	grep -q "check_spares: FAIL: 8 faults" $(BUILD)/ci/bad_spares.log
 	if python3 scripts/check_spares.py --list-only --list $(SPARE_CASES)/spares_bad_list_only.tsv \
 	  --plan $(SPARE_CASES)/spares_good_plan.tsv > $(BUILD)/ci/bad_spare_list.log 2>&1; then \
 	  echo "check_spares passed a bad list"; exit 1; fi
@@ -772,10 +794,12 @@ signoff-1.1: eco1-views
 # target check on it.
 signoff-1.3: spares-views
 	$(call release_signoff,$(SPARES_RESULTS),$(SPARES_VIEWS),$(ECO1_RTL_FILES),$(ECO1_SYNTH_DIR)/stages,build/rel13,signoff/$(DESIGN)_1_3.toml,$(DESIGN)-1.3)
+	$(MAKE) --no-print-directory spare-plan
 	$(MAKE) --no-print-directory spare-check
 	$(MAKE) --no-print-directory spare-finder
 	$(MAKE) --no-print-directory spares-floorplan
 	$(MAKE) --no-print-directory spares-congestion
+	$(MAKE) --no-print-directory spare-leaves
 
 # The 1.1 GHz grade, from its own layout and views in its own build folder
 signoff-1.2:

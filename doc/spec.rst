@@ -639,10 +639,17 @@ and no cell of release 1.1 has the prefix ``spare_``.
 A spare flop must be clocked: one whose clock pin is tied is an unclocked
 register, and one that a metal change joins to the tree later gets a leaf
 stub that no buffer drives, since a metal change can add no buffer. Each
-spare flop therefore hangs on an ungated ``clk`` leaf net near its cluster,
-with D, SI and SE tied low. The tree's buffers stay as they are. The flops
-are scan flops, so that a metal change can stitch one into a chain with
-the state it adds, and they stay out of the chains until then.
+spare flop therefore hangs on an ungated ``clk`` leaf net, with D, SI and
+SE tied low, and the tree's buffers stay as they are. A leaf here is a net
+that drives flops alone: a net that also feeds a clock gate lies a level or
+two up the tree, where a flop arrives up to 60 ps early. Only 33 such nets
+exist, and the plan leaves out those whose buffer stands within 15 um of
+release 1.1's worst drop and those that clock an endpoint with under 11 ps
+of hold at FF. The flops are matched to the 25 that remain, at most three a
+leaf, so that the longest stub from a leaf's sinks to its spare flop is as
+short as it can be (69 um). The flops are scan flops, so that a metal
+change can stitch one into a chain with the state it adds, and they stay
+out of the chains until then.
 
 The spares carry ``dont_touch`` in the database, so that no repair reuses
 or removes them; the flag is set last, after the supplies are connected,

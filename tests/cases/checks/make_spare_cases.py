@@ -79,7 +79,7 @@ class Layout:
         Path(path).write_text("\n".join(lines) + "\n")
 
 
-def functional(name, width):
+def functional(name, width, gate_clock="clknet_0"):
     layout = Layout(name, width)
     for port, direction in (("din", "INPUT"), ("en", "INPUT"), ("dout", "OUTPUT")):
         layout.port(port, direction)
@@ -114,7 +114,7 @@ def functional(name, width):
         layout.connect("clknet_0", f"clkbuf_1_{branch}", "A")
         layout.connect(f"clknet_1_{branch}", f"clkbuf_1_{branch}", "Y")
     layout.place("u_icg", "ICGx1_ASAP7_75t_L", 12, 31000)
-    layout.connect("clknet_1_1", "u_icg", "CLK")
+    layout.connect(gate_clock, "u_icg", "CLK")
     layout.connect("en", "u_icg", "ENA")
     layout.place("u_tielo", "TIELOx1_ASAP7_75t_L", 12, 33000)
     layout.connect("logic0", "u_tielo", "L")
@@ -202,7 +202,8 @@ def main():
     # No INV in c02 and cells out to 44 um, so the east end is beyond reach of the INV in c01.
     plan = {("c01", "NAND2"): "-", ("c01", "INV"): "-", ("c01", "DFF"): "clknet_1_0",
             ("c02", "NAND2"): "-", ("c02", "DFF"): "gclk"}
-    layout = functional("spares_bad", 46000)
+    # The clock gate hangs on c01's flop's net, which is then no leaf.
+    layout = functional("spares_bad", 46000, gate_clock="clknet_1_0")
     rows = add_spares(layout, plan)
 
     # A spare input on a functional net

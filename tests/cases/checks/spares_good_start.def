@@ -637,9 +637,9 @@ NETS 292 ;
     - n276 ( u_f276 Y ) ( u_f277 A ) ;
     - n277 ( u_f277 Y ) ( u_f278 A ) ;
     - n278 ( u_f278 Y ) ( u_f279 A ) ;
-    - clknet_0 ( clkbuf_0 Y ) ( clkbuf_1_0 A ) ( clkbuf_1_1 A ) + USE CLOCK ;
+    - clknet_0 ( clkbuf_0 Y ) ( clkbuf_1_0 A ) ( clkbuf_1_1 A ) ( u_icg CLK ) + USE CLOCK ;
     - clknet_1_0 ( clkbuf_1_0 Y ) ( u_r0 CLK ) ( u_r1 CLK ) + USE CLOCK ;
-    - clknet_1_1 ( clkbuf_1_1 Y ) ( u_icg CLK ) ( u_r2 CLK ) + USE CLOCK ;
+    - clknet_1_1 ( clkbuf_1_1 Y ) ( u_r2 CLK ) + USE CLOCK ;
     - logic0 ( u_tielo L ) ( u_icg SE ) ;
     - gclk ( u_icg GCLK ) ( u_r3 CLK ) + USE CLOCK ;
     - q0 ( u_r0 QN ) ( u_f060 B ) ;
