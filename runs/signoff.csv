@@ -35,6 +35,24 @@ vrs_sampler-1.1,setup_slack_ns,0.026885
 vrs_sampler-1.1,synth_cells,45126
 vrs_sampler-1.1,timed_endpoints,41298
 vrs_sampler-1.1,wire_length_um,331528
+vrs_sampler-1.3,bench_cycles,17371
+vrs_sampler-1.3,bench_lane_occupancy,0.9326
+vrs_sampler-1.3,bench_samples_per_cycle,1
+vrs_sampler-1.3,cell_area_um2,7864.95
+vrs_sampler-1.3,core_area_um2,20729.4
+vrs_sampler-1.3,die_area_um2,22296.4
+vrs_sampler-1.3,excepted_endpoints,2362
+vrs_sampler-1.3,exceptions,18
+vrs_sampler-1.3,hold_slack_ns,0.006738
+vrs_sampler-1.3,lane_occupancy,0.9326
+vrs_sampler-1.3,max_delays_ns,1
+vrs_sampler-1.3,multicycles,7
+vrs_sampler-1.3,period_ns,1
+vrs_sampler-1.3,power_mw,65.3545
+vrs_sampler-1.3,setup_slack_ns,0.026738
+vrs_sampler-1.3,synth_cells,45126
+vrs_sampler-1.3,timed_endpoints,41298
+vrs_sampler-1.3,wire_length_um,332937
 vrs_sampler_1100,bench_cycles,17400
 vrs_sampler_1100,bench_lane_occupancy,0.9326
 vrs_sampler_1100,bench_samples_per_cycle,1
