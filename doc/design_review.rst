@@ -275,7 +275,7 @@ runs are named by their ``+test`` argument.
      - The spares and tie cells share the prefix ``spare_``, which no cell
        of release 1.1 has, and ``except`` names that prefix alone, with
        its reason. The goals bound what the prefix may add: 1,614 cells,
-       nothing removed, resized or moved, and 1,245 nets rerouted.
+       nothing removed, resized or moved, and 1,238 nets rerouted (880 were).
      - sign-off frozen and goals (run 022); the spare check's start check
        (no ``spare_`` cell in release 1.1)
    * - P2
@@ -287,11 +287,13 @@ runs are named by their ``+test`` argument.
        neighbours (clock skew 118.9 ps against 20.6 ps).
      - high
      - Each spare flop hangs on an ungated ``clk`` leaf that drives flops
-       alone, at most two spare flops a leaf, with its data inputs tied.
+       alone, at most three spare flops a leaf, with its data inputs tied.
        The spare check fails a clock net that is gated, comes from another
-       port or also feeds a clock gate, a buffer or a macro.
-     - sign-off constrained and clocks, spare check (run 022, first layout
-       rejected)
+       port or also feeds a clock gate, a buffer or a macro. Clock skew is
+       25.8 ps (1.1: 20.6 ps) and the worst clock-pin slew 42.3 ps at a
+       spare flop, within 60 ps.
+     - sign-off constrained and clocks, spare check, ``make spare-leaves``
+       (run 022, first layout rejected)
    * - P3
      - Spare scan flops that are in no chain and whose SE is tied break the
        floorplan and scan target check: every scan flop must be in one
@@ -331,6 +333,8 @@ runs are named by their ``+test`` argument.
        puts a cluster. Any added current there can take the drop over.
      - high
      - The spare gates are held by their ties and never switch, so they add
-       leakage alone; the spare flops add their clock pins' current. The
-       drop is judged on the final layout at TT and SS.
+       leakage alone. The second layout's spare flops hung on two leaves
+       whose buffers stand 7 um from the worst spot, and took the drop to
+       2.160% at TT. No spare flop's leaf buffer now lies within 15 um of
+       it: 2.146% at TT and 2.478% at SS (1.1: 2.145% and 2.477%).
      - sign-off ir at TT and at SS (``-D power_corner=SS``), run 022

@@ -124,7 +124,9 @@ around them (run 022). ``make spares-views`` writes the views under
 ``build/rel13/views/``; the LEF, the two Liberty views and the spare list
 (``vrs_sampler_spares.tsv``) are committed under ``views/1.3/``.
 
-The chip sees no change of function, pins or supply design:
+The chip sees no change of function, pins or supply design. It sees the
+timing of a few input ports move, because some spare flops hang on the
+leaves that clock the ray receiver's registers:
 
 .. list-table::
    :header-rows: 1
@@ -134,18 +136,25 @@ The chip sees no change of function, pins or supply design:
    * - LEF abstract
      - equal, byte for byte
    * - Liberty views
-     - the same arcs within a few ps; the clock leaves that carry spare
-       flops arrive up to a few ps later (run 022)
+     - compared by the first value of each table: 1,337 of 1,456 arcs
+       within 1 ps at SS; the ray inputs' hold arcs up to 7.6 ps larger at
+       SS and 5.4 ps at FF (``ray_data[49]``), their setup arcs as much
+       smaller. The cell area grows by 130.7 um2 (11,164.8 against
+       11,034.1).
+   * - hold at FF inside the block
+     - +6.7 ps at ``ray_data[49]`` (1.1: +9.3 ps)
    * - netlist, GDS, SPEF
-     - 807 spares and 807 tie cells added, 23 clock leaf nets and the new tie
+     - 807 spares and 807 tie cells added; 18 clock leaf nets and the tie
        nets routed; every other cell in its place
    * - SDCs, scan chains, chain list
      - unchanged; the spare flops are in no chain
    * - power at the workload
-     - see run 022; the spares do not switch, and the spare flops' clock
-       pins add a little clock power
-   * - static drop at TT
-     - within the block's share of 2.15%
+     - 65.35 mW at TT, 63.59 mW at SS (1.1: 65.26 and 63.51); the spares
+       do not switch, and the spare flops' clock pins and stubs add
+       0.05 mW of clock power
+   * - static drop
+     - 2.146% at TT and 2.478% at SS, within the block's share of 2.15%
+       and 2.48%
 
 A chip built with release 1.1 takes release 1.3 by swapping the netlist,
 GDS, SPEF and Liberty views.
