@@ -298,3 +298,25 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 0
      - 48,955 (1.0), 49,003 (1.1), 51,423 (1.2)
      - 7,731 (1.0), 7,734 (1.1), 7,971 (1.2)
+   * - 021
+     - be00ff8 + scripts of run 021
+     - 7
+     - clock skew of the grade and 1.0 by stage (no layout); grade view read-back
+     - +22.7 (grade)
+     - 0
+     - +11.4 (grade)
+     -
+     -
+     - 51,423 (grade)
+     - 7,971 (grade)
+   * - 022
+     - 6b2a3dd (release 1.3), three spare layouts
+     - 7
+     - spare stage, sign-off PASS with --record
+     - +24.6, +26.9, +26.7
+     - 0
+     - +8.2, +6.0, +6.7
+     - 0 (routed from scratch)
+     - 0
+     - 50,617
+     - 7,865
