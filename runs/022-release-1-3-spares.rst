@@ -333,6 +333,26 @@ it; the others stand at the channels' mouths, in the open rows and along
 the south edge. The global route from scratch found no overflowed edge in
 either layout (``make spares-congestion``).
 
+View read-back
+--------------
+
+``make spares-view-check`` places release 1.3 from its LEF in the context
+of ``tests/context/`` and times it from each Liberty view against the
+block's own timing of the final layout. It passes at SS and FF within the
+8 ps tolerance on every input group; outputs may read pessimistic in the
+context, as for release 1.0 (run 012). From the SS table::
+
+    setup  link inputs     262    262        334.9          337.1         3.1  brick_data[119] (+3.1)
+    hold   link inputs     262    262         37.5           38.3         1.7  brick_data[119] (-1.7)
+    hold   AHB inputs       59     22         43.5           51.1         7.7  haddr[5] (+7.7)
+    PASS
+
+The committed plan is checked by ``make spare-plan``, which builds it again
+from release 1.1's layout and compares; with one count of the copy changed
+it fails::
+
+    build/rel13/plan/spare_plan.tsv /tmp/bad_plan.tsv differ: byte 3808, line 80
+
 Sign-off
 --------
 
