@@ -178,7 +178,9 @@ flavour. It takes its gates from the spare list:
   ECO clears it on each spare and tie net that it uses, and on no other.
 - A spare flop is already clocked from an ungated ``clk`` leaf. It must not
   be moved to another clock net: the wire to it is part of that leaf's
-  balance.
+  balance. At the end of its stub (up to 69 um) its clock arrives up to
+  7.2 ps after its leaf's registers at FF and 7.9 ps at SS (run 022), which
+  a fix that uses it must time with.
 - The spare flops are scan flops (``SDFHx1``, output QN) with D, SI and SE
   tied low. A flop that the ECO puts to use is stitched into a chain in the
   same change: its SI from the previous flop of the chain, its QN to the
