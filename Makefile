@@ -415,7 +415,8 @@ build/rel13/eco1_gates.tsv: $(SPARE_BUILD)/patch_counts.tsv $(SPARES_RESULTS)/6_
 spare-finder: build/rel13/eco1_gates.tsv $(SPARE_LIST)
 	python3 scripts/spare_finder.py --spares $(SPARE_LIST) --gates $< --out build/rel13/eco1_spares.tsv | tail -1
 
-spares-floorplan: $(SPARES_RESULTS)/6_final.gds $(FLOORPLAN_DEF) $(SPARE_LIST)
+# The floorplan's DEF is release 1.0's, whose rule stands further down; prerequisites are read in place.
+spares-floorplan: $(SPARES_RESULTS)/6_final.gds $(BUILD)/floorplan/$(DESIGN).def $(SPARE_LIST)
 	$(CHECK_PYTHON) scripts/check_floorplan.py --def $(SPARES_RESULTS)/6_final.def --floorplan $(FLOORPLAN_DEF) \
 	  --settings flow/config.mk --chains $(SPARES_DIR)/scan_chains.json --spares $(SPARE_LIST)
 
