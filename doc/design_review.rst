@@ -293,7 +293,9 @@ runs are named by their ``+test`` argument.
        25.8 ps (1.1: 20.6 ps) and the worst clock-pin slew 42.3 ps at a
        spare flop, within 60 ps.
      - sign-off constrained and clocks, spare check, ``make spare-leaves``
-       (run 022, first layout rejected)
+       (run 022, first layout rejected); a probe that kept the flops off
+       the port registers' leaves took the slew to 56.3 ps (run 024, not
+       kept)
    * - P3
      - Spare scan flops that are in no chain and whose SE is tied break the
        floorplan and scan target check: every scan flop must be in one

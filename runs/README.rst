@@ -331,3 +331,14 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 0
      - 48,955, 49,003, 51,423, 50,617
      - 7,731, 7,734, 7,971, 7,865
+   * - 024
+     - 654c9ed (release 1.3 and the Makefile fix), clean checkout, four releases
+     - 7
+     - make signoff --release: PASS for 1.0 to 1.3 and every own check, exit 0; probe of spare flops off the port registers' leaves (not kept)
+     - +26.9 (1.0, 1.1), +22.7 (1.2), +26.7 (1.3)
+     - 0
+     - +6.8, +9.3, +11.4, +6.7
+     - 0 (1.3 from scratch)
+     - 0
+     - 48,955, 49,003, 51,423, 50,617
+     - 7,731, 7,734, 7,971, 7,865
