@@ -12,6 +12,7 @@ SCRIPT = "check_spares"
 CLOCK_BUFFER = re.compile(r"^(BUF|INV|CKINV|HB)")
 CLOCK_GATE = re.compile(r"^ICG")
 TIE_TYPES = ("CORE_TIEHIGH", "CORE_TIELOW")
+TIE_SUFFIX = "_tie"
 CHUNK = 4096
 
 
@@ -30,10 +31,27 @@ def stop(message):
 
 
 # LIST AND PLAN
+def is_used(row):
+    return row["use"] == "used"
+
+
 def check_list(report, spares, ties, plan, prefix, tie_kinds):
+    marked = spares[0]["use"] is not None
     for row in spares + ties:
         if not row["instance"].startswith(prefix):
             report.fail("list", f"{row['line']}: {row['instance']} does not start with {prefix}")
+
+    # Use of every row
+    if marked:
+        for row in ties:
+            if row["use"] != "tie":
+                report.fail("list", f"{row['line']}: tie cell {row['instance']} is marked {row['use']}, not tie")
+        for row in spares:
+            if row["use"] not in ("free", "used"):
+                report.fail("list", f"{row['line']}: spare {row['instance']} is marked {row['use']}, not free or "
+                                    f"used")
+            if is_used(row) and (row["tie_nets"] or row["clock_net"] != "-"):
+                report.fail("list", f"{row['line']}: used spare {row['instance']} names a tie or clock net")
 
     # Kinds and masters
     plan_masters = {}
@@ -67,16 +85,19 @@ def check_list(report, spares, ties, plan, prefix, tie_kinds):
     listed = Counter((row["cluster"], row["kind"]) for row in spares)
     kinds = sorted({kind for _, kind in set(planned) | set(listed)})
     clusters = sorted({cluster for cluster, _ in set(planned) | set(listed)})
-    print(f"{'kind':8} {'plan':>6} {'list':>6}")
-    for kind in kinds:
-        print(f"{kind:8} {sum(n for (_, k), n in planned.items() if k == kind):6d} "
-              f"{sum(n for (_, k), n in listed.items() if k == kind):6d}")
-    print(f"{'cluster':8} {'plan':>6} {'list':>6} {'x um':>9} {'y um':>9}")
-    for cluster in clusters:
-        x, y = places.get(cluster, (float("nan"), float("nan")))
-        print(f"{cluster:8} {sum(n for (c, _), n in planned.items() if c == cluster):6d} "
-              f"{sum(n for (c, _), n in listed.items() if c == cluster):6d} {x:9.3f} {y:9.3f}")
-    print(f"{'total':8} {sum(planned.values()):6d} {len(spares):6d}")
+    if marked:
+        print_uses(spares, planned, listed, places, kinds, clusters)
+    else:
+        print(f"{'kind':8} {'plan':>6} {'list':>6}")
+        for kind in kinds:
+            print(f"{kind:8} {sum(n for (_, k), n in planned.items() if k == kind):6d} "
+                  f"{sum(n for (_, k), n in listed.items() if k == kind):6d}")
+        print(f"{'cluster':8} {'plan':>6} {'list':>6} {'x um':>9} {'y um':>9}")
+        for cluster in clusters:
+            x, y = places.get(cluster, (float("nan"), float("nan")))
+            print(f"{cluster:8} {sum(n for (c, _), n in planned.items() if c == cluster):6d} "
+                  f"{sum(n for (c, _), n in listed.items() if c == cluster):6d} {x:9.3f} {y:9.3f}")
+        print(f"{'total':8} {sum(planned.values()):6d} {len(spares):6d}")
     for cluster, kind in sorted(set(planned) | set(listed)):
         if planned.get((cluster, kind), 0) != listed[(cluster, kind)]:
             report.fail("counts", f"cluster {cluster} lists {listed[(cluster, kind)]} {kind} spares, the plan "
@@ -89,6 +110,8 @@ def check_list(report, spares, ties, plan, prefix, tie_kinds):
         if row["kind"] in clocked and row["clock_net"] == "-":
             report.fail("plan", f"{row['line']}: {row['kind']} in {row['cluster']} has no clock net")
     for row in spares:
+        if is_used(row):
+            continue
         wanted = plan_clock.get((row["cluster"], row["kind"]))
         if row["kind"] in clocked and row["clock_net"] == "-":
             report.fail("list", f"{row['line']}: {row['kind']} spare {row['instance']} has no clock net")
@@ -113,6 +136,8 @@ def check_list(report, spares, ties, plan, prefix, tie_kinds):
         tie_owner[net] = row["instance"]
     users = defaultdict(list)
     for row in spares:
+        if is_used(row):
+            continue
         if not row["tie_nets"]:
             report.fail("list", f"{row['line']}: spare {row['instance']} names no tie net")
         for net in row["tie_nets"]:
@@ -120,12 +145,62 @@ def check_list(report, spares, ties, plan, prefix, tie_kinds):
                 report.fail("list", f"{row['line']}: spare {row['instance']} names tie net {net}, which is the "
                                     f"net of no listed tie cell")
             users[net].append(row["instance"])
+    # A used spare keeps its tie cell, and the tie net then feeds no spare.
+    listed_ties = {row["instance"] for row in ties}
+    used_ties = set()
+    for row in spares:
+        if is_used(row):
+            used_ties.add(row["instance"] + TIE_SUFFIX)
+            if row["instance"] + TIE_SUFFIX not in listed_ties:
+                report.fail("list", f"{row['line']}: used spare {row['instance']} has no listed tie cell "
+                                    f"{row['instance']}{TIE_SUFFIX}")
     for net, owner in sorted(tie_owner.items()):
+        if not users[net] and owner in used_ties:
+            continue
         if not users[net]:
             report.fail("list", f"tie net {net} of {owner} is named by no spare")
         elif len(set(users[net])) > 1:
             report.fail("list", f"tie net {net} of {owner} is shared by {', '.join(sorted(set(users[net])))}")
     return plan_masters
+
+
+def print_uses(spares, planned, listed, places, kinds, clusters):
+    used = Counter((row["cluster"], row["kind"]) for row in spares if is_used(row))
+
+    def total(counts, cluster=None, kind=None):
+        return sum(n for (c, k), n in counts.items() if cluster in (None, c) and kind in (None, k))
+
+    print(f"{'kind':8} {'plan':>6} {'list':>6} {'used':>6} {'free':>6}")
+    for kind in kinds:
+        print(f"{kind:8} {total(planned, kind=kind):6d} {total(listed, kind=kind):6d} {total(used, kind=kind):6d} "
+              f"{total(listed, kind=kind) - total(used, kind=kind):6d}")
+    print(f"{'cluster':8} {'plan':>6} {'list':>6} {'used':>6} {'free':>6} {'x um':>9} {'y um':>9}")
+    for cluster in clusters:
+        x, y = places.get(cluster, (float("nan"), float("nan")))
+        print(f"{cluster:8} {total(planned, cluster):6d} {total(listed, cluster):6d} {total(used, cluster):6d} "
+              f"{total(listed, cluster) - total(used, cluster):6d} {x:9.3f} {y:9.3f}")
+    print(f"{'total':8} {sum(planned.values()):6d} {len(spares):6d} {sum(used.values()):6d} "
+          f"{len(spares) - sum(used.values()):6d}")
+
+
+def check_previous(report, rows, previous):
+    """A metal-only ECO moves, adds and removes no spare or tie cell."""
+    current = {row["instance"]: row for row in rows}
+    for row in previous:
+        now = current.get(row["instance"])
+        if now is None:
+            report.fail("previous", f"{row['line']}: {row['instance']} is missing from the list")
+            continue
+        for column in ("kind", "master", "cluster"):
+            if now[column] != row[column]:
+                report.fail("previous", f"{now['line']}: {row['instance']} is {column} {now[column]}, "
+                                        f"{row[column]} before")
+        if (now["x_um"], now["y_um"]) != (row["x_um"], row["y_um"]):
+            report.fail("previous", f"{now['line']}: {row['instance']} is listed at {now['x_um']:.3f}, "
+                                    f"{now['y_um']:.3f}, at {row['x_um']:.3f}, {row['y_um']:.3f} before")
+    for name in sorted(set(current) - {row["instance"] for row in previous}):
+        report.fail("previous", f"{current[name]['line']}: {name} was not listed before")
+    print(f"previous: {len(previous)} rows before, {len(rows)} now")
 
 
 # LAYOUT
@@ -198,9 +273,25 @@ def check_start(report, args, prefix):
     print(f"start: {len(block.getInsts())} instances, {len(found)} named {prefix}*")
 
 
+def nearest(cells, places):
+    """Distance in um from every cell to the nearest of the places, along x plus y."""
+    import numpy
+
+    distances = numpy.empty(len(cells))
+    for first in range(0, len(cells), CHUNK):
+        part = cells[first:first + CHUNK]
+        gaps = numpy.abs(part[:, None, :] - places[None, :, :]).sum(axis=2)
+        distances[first:first + CHUNK] = gaps.min(axis=1)
+    return distances
+
+
 def check_layout(report, args, spares, ties, plan_masters, tie_kinds):
     import numpy
     import layout_db
+
+    marked = spares[0]["use"] is not None
+    free = [row for row in spares if not is_used(row)]
+    used = [row for row in spares if is_used(row)]
 
     if args.platform is None:
         args.platform = layout_db.default_platform()
@@ -244,7 +335,7 @@ def check_layout(report, args, spares, ties, plan_masters, tie_kinds):
         return row is not None and row["kind"] not in tie_kinds
 
     bad_nets = set()
-    for row in spares:
+    for row in free:
         inst = placed.get(row["instance"])
         if inst is None:
             continue
@@ -273,11 +364,26 @@ def check_layout(report, args, spares, ties, plan_masters, tie_kinds):
         if tied != set(row["tie_nets"]):
             report.fail("ties", f"{row['instance']} is tied by {', '.join(sorted(tied)) or 'no net'}, listed with "
                                 f"{', '.join(row['tie_nets']) or 'none'}")
+    used_ties = {row["instance"] + TIE_SUFFIX: row["instance"] for row in used}
     for row in ties:
         inst = placed.get(row["instance"])
         if inst is None:
             continue
         nets = [iterm.getNet() for iterm in pins(inst, "OUTPUT", ("SIGNAL",)) if iterm.getNet() is not None]
+        # The tie cell of a used spare stays in place and drives nothing.
+        if row["instance"] in used_ties:
+            driven = ", ".join(net.getName() for net in nets) or "no net"
+            if [net.getName() for net in nets] != row["tie_nets"]:
+                report.fail("used", f"tie cell {row['instance']} drives {driven}, listed with "
+                                    f"{', '.join(row['tie_nets'])}")
+            for net in nets:
+                held = [pin_name(load) for load in loads(net)]
+                held += [f"port {bterm.getName()}" for bterm in net.getBTerms()]
+                if held:
+                    more = f" and {len(held) - 1} more" if len(held) > 1 else ""
+                    report.fail("used", f"tie cell {row['instance']} of used spare {used_ties[row['instance']]} "
+                                        f"still drives {held[0]}{more}")
+            continue
         if not nets:
             report.fail("ties", f"tie cell {row['instance']} drives no net")
             continue
@@ -286,11 +392,41 @@ def check_layout(report, args, spares, ties, plan_masters, tie_kinds):
                                 f"{', '.join(row['tie_nets'])}")
         if not any(is_spare(load.getInst()) for net in nets for load in loads(net)):
             report.fail("ties", f"tie cell {row['instance']} drives no spare input")
-    print(f"ties: {len(ties)} tie cells for {len(spares)} spares")
+    if marked:
+        print(f"ties: {len(ties)} tie cells for {len(free)} free and {len(used)} used spares")
+    else:
+        print(f"ties: {len(ties)} tie cells for {len(spares)} spares")
+
+    # Used spares
+    spare_ties = {net for row in ties for net in row["tie_nets"]}
+    connected = 0
+    for row in used:
+        inst = placed.get(row["instance"])
+        if inst is None:
+            continue
+        for iterm in pins(inst, "INPUT", ("SIGNAL",)):
+            net = iterm.getNet()
+            if net is None:
+                report.fail("used", f"{pin_name(iterm)} of used spare {row['instance']} is unconnected")
+                continue
+            tied = [source.getInst().getName() for source in drivers(net) if source.getInst().getName() in rows
+                    and rows[source.getInst().getName()]["kind"] in tie_kinds]
+            if tied or net.getName() in spare_ties:
+                report.fail("used", f"{pin_name(iterm)} of used spare {row['instance']} is still on tie net "
+                                    f"{net.getName()}" + (f" of {tied[0]}" if tied else ""))
+                continue
+            connected += 1
+        for iterm in pins(inst, "OUTPUT", ("SIGNAL", "CLOCK")):
+            net = iterm.getNet()
+            fanout = [] if net is None else [load for load in loads(net) if load.getInst().getName() != inst.getName()]
+            if not fanout and (net is None or not net.getBTerms()):
+                report.fail("used", f"{pin_name(iterm)} of used spare {row['instance']} drives nothing")
+    if marked:
+        print(f"used: {len(used)} used spares, {connected} inputs on functional nets")
 
     # Open outputs
     outputs = 0
-    for row in spares:
+    for row in free:
         inst = placed.get(row["instance"])
         if inst is None:
             continue
@@ -305,11 +441,11 @@ def check_layout(report, args, spares, ties, plan_masters, tie_kinds):
                 more = f" and {len(others) - 1} more" if len(others) > 1 else ""
                 report.fail("outputs", f"{pin_name(iterm)} is not open: its net {net.getName()} also connects "
                                        f"{others[0]}{more}")
-    print(f"outputs: {outputs} spare outputs")
+    print(f"outputs: {outputs} {'free ' if marked else ''}spare outputs")
 
     # Clock pins
     leaves = {}
-    for row in spares:
+    for row in free:
         inst = placed.get(row["instance"])
         if inst is None:
             continue
@@ -372,19 +508,30 @@ def check_layout(report, args, spares, ties, plan_masters, tie_kinds):
         if len(places) == 0:
             report.fail("reach", f"the layout holds no {kind} spare")
             continue
-        nearest = numpy.empty(len(cells))
-        for first in range(0, len(cells), CHUNK):
-            part = cells[first:first + CHUNK]
-            gaps = numpy.abs(part[:, None, :] - places[None, :, :]).sum(axis=2)
-            nearest[first:first + CHUNK] = gaps.min(axis=1)
-        worst = int(numpy.argmax(nearest))
-        beyond = int((nearest > args.reach + 1e-9).sum())
-        print(f"{kind:8} {len(places):6d} {nearest[worst]:9.3f} {beyond:7d}  {names[worst]}")
+        distances = nearest(cells, places)
+        worst = int(numpy.argmax(distances))
+        beyond = int((distances > args.reach + 1e-9).sum())
+        print(f"{kind:8} {len(places):6d} {distances[worst]:9.3f} {beyond:7d}  {names[worst]}")
         if beyond:
             short.append(f"{beyond} cells are farther than {args.reach} um from the nearest {kind} spare, the worst "
-                         f"{names[worst]} at {nearest[worst]:.3f} um")
+                         f"{names[worst]} at {distances[worst]:.3f} um")
     for message in short:
         report.fail("reach", message)
+
+    # Reach left to the free spares, reported only
+    if marked:
+        print(f"reach of the free spares alone, {args.reach} um:")
+        print(f"{'kind':8} {'free':>6} {'worst um':>9} {'beyond':>7}  cell")
+        for kind in sorted(plan_masters):
+            places = numpy.array([centre(block, placed[row["instance"]]) for row in free
+                                  if row["kind"] == kind and row["instance"] in placed])
+            if len(places) == 0:
+                print(f"{kind:8} {0:6d} {'-':>9} {len(cells):7d}  -")
+                continue
+            distances = nearest(cells, places)
+            worst = int(numpy.argmax(distances))
+            beyond = int((distances > args.reach + 1e-9).sum())
+            print(f"{kind:8} {len(places):6d} {distances[worst]:9.3f} {beyond:7d}  {names[worst]}")
 
     # Share
     share = 100.0 * len(spares) / len(cells)
@@ -410,6 +557,7 @@ def main():
     parser.add_argument("--share-min", type=float, default=1.0, help="percent of the cells")
     parser.add_argument("--share-max", type=float, default=3.0, help="percent of the cells")
     parser.add_argument("--list-only", action="store_true", help="check the list against the plan, no layout")
+    parser.add_argument("--previous", help="spare list of the release a metal-only ECO started from")
     args = parser.parse_args()
     if args.list_only and (args.def_file or args.odb or args.start):
         parser.error("--list-only takes no layout")
@@ -425,6 +573,7 @@ def main():
     try:
         rows = spare_finder.read_spare_list(args.list)
         plan = spare_finder.read_plan(args.plan)
+        previous = spare_finder.read_spare_list(args.previous) if args.previous else None
     except spare_finder.TableError as error:
         stop(str(error))
     tie_kinds = set(args.tie_kinds.split(","))
@@ -435,6 +584,8 @@ def main():
 
     report = Report()
     plan_masters = check_list(report, spares, ties, plan, args.prefix, tie_kinds)
+    if previous is not None:
+        check_previous(report, rows, previous)
     if not args.list_only:
         check_layout(report, args, spares, ties, plan_masters, tie_kinds)
 
@@ -443,7 +594,11 @@ def main():
         print(f"{SCRIPT}: FAIL: {sum(report.faults.values())} faults ({checks})")
         sys.exit(1)
     mode = "list" if args.list_only else "layout and list"
-    print(f"{SCRIPT}: PASS: {mode}, {len(spares)} spares and {len(ties)} tie cells in "
+    count = f"{len(spares)} spares"
+    if spares[0]["use"] is not None:
+        used = sum(1 for row in spares if is_used(row))
+        count += f" ({used} used, {len(spares) - used} free)"
+    print(f"{SCRIPT}: PASS: {mode}, {count} and {len(ties)} tie cells in "
           f"{len({row['cluster'] for row in spares})} clusters")
 
 

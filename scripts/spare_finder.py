@@ -6,6 +6,8 @@ import sys
 
 SCRIPT = "spare_finder"
 LIST_COLUMNS = ["instance", "kind", "master", "x_um", "y_um", "cluster", "tie_nets", "clock_net"]
+USE_COLUMN = "use"
+USES = ("free", "used", "tie")
 PLAN_COLUMNS = ["cluster", "x_um", "y_um", "kind", "master", "count", "clock_net"]
 GATE_COLUMNS = ["gate", "kind", "x_um", "y_um"]
 TIE_KINDS = "TIELO,TIEHI"
@@ -17,9 +19,10 @@ class TableError(Exception):
 
 
 # TABLES
-def read_table(path, columns):
+def read_table(path, columns, optional=None):
     """Rows of a tab-separated file as dicts with their line numbers. Lines starting with # are
-    comments and the first other line is the header, which must name exactly these columns."""
+    comments and the first other line is the header, which must name exactly these columns, or these
+    and the optional one last."""
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
@@ -32,7 +35,9 @@ def read_table(path, columns):
             continue
         fields = line.split("\t")
         if header is None:
-            if fields != columns:
+            if optional and fields == columns + [optional]:
+                columns = fields
+            elif fields != columns:
                 raise TableError(f"{path}:{number}: header is not '{' '.join(columns)}' separated by tabs")
             header = fields
             continue
@@ -63,9 +68,13 @@ def names(field):
 
 
 def read_spare_list(path):
-    rows = read_table(path, LIST_COLUMNS)
+    """The list's rows. Where the list has no use column, every row's use is None."""
+    rows = read_table(path, LIST_COLUMNS, USE_COLUMN)
     seen = set()
     for row in rows:
+        row.setdefault("use", None)
+        if row["use"] not in (None,) + USES:
+            raise TableError(f"{row['line']}: use '{row['use']}' is none of {', '.join(USES)}")
         if row["instance"] in seen:
             raise TableError(f"{row['line']}: instance {row['instance']} is listed twice")
         seen.add(row["instance"])
@@ -106,7 +115,7 @@ def read_gates(path):
 # ASSIGNMENT
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--spares", required=True, help="spare list")
+    parser.add_argument("--spares", required=True, help="spare list, with or without the use column")
     parser.add_argument("--gates", required=True, help="patch gates with their kinds and target places")
     parser.add_argument("--out", help="assignment table to write")
     parser.add_argument("--tie-kinds", default=TIE_KINDS, help="kinds of the tie cells, which are never given out")
@@ -119,12 +128,18 @@ def main():
         print(f"{SCRIPT}: FAIL: {error}", flush=True)
         sys.exit(1)
 
+    # Free spares alone are given out
     tie_kinds = set(args.tie_kinds.split(","))
+    marked = spares[0]["use"] is not None
     free = {}
     for spare in spares:
-        if spare["kind"] not in tie_kinds:
+        if spare["kind"] not in tie_kinds and spare["use"] in (None, "free"):
             free.setdefault(spare["kind"], []).append(spare)
     listed = {kind: len(pool) for kind, pool in free.items()}
+    word = "free " if marked else ""
+    if marked:
+        used = sum(1 for spare in spares if spare["use"] == "used")
+        print(f"{SCRIPT}: {sum(listed.values())} free spares, {used} used")
 
     print(f"{'gate':16} {'kind':8} {'spare':28} {'cluster':8} {'distance um':>11}")
     assigned = []
@@ -135,10 +150,10 @@ def main():
             faults += 1
             if gate["kind"] in listed:
                 print(f"{SCRIPT}: FAIL: gate {gate['gate']} wants a {gate['kind']}, and all {listed[gate['kind']]} "
-                      f"{gate['kind']} spares of the list are taken", flush=True)
+                      f"{word}{gate['kind']} spares of the list are taken", flush=True)
             else:
-                print(f"{SCRIPT}: FAIL: gate {gate['gate']} wants a {gate['kind']}, and the list has no spare of "
-                      f"that kind", flush=True)
+                print(f"{SCRIPT}: FAIL: gate {gate['gate']} wants a {gate['kind']}, and the list has no {word}spare "
+                      f"of that kind", flush=True)
             continue
         distance, spare = min(((abs(spare["x_um"] - gate["x_um"]) + abs(spare["y_um"] - gate["y_um"]), spare)
                                for spare in pool), key=lambda pair: (round(pair[0], 6), pair[1]["instance"]))

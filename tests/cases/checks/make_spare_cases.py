@@ -160,10 +160,30 @@ def add_spares(layout, plan):
     return rows
 
 
-def write_list(path, rows):
-    lines = ["instance\tkind\tmaster\tx_um\ty_um\tcluster\ttie_nets\tclock_net"]
+def use_spare(layout, spare, inputs, output, load):
+    """Moves the spare's inputs from its tie net to functional nets and hands it a load of its own."""
+    for pin, net in inputs.items():
+        layout.nets[f"{spare}_lo"].remove((spare, pin))
+        layout.connect(net, spare, pin)
+    for members in layout.nets.values():
+        if load in members:
+            members.remove(load)
+    net = "eco_" + spare[len("spare_"):]
+    layout.connect(net, spare, output)
+    layout.connect(net, *load)
+
+
+def write_list(path, rows, used=None):
+    """With used given, the list has the use column, and a used spare names no tie or clock net."""
+    lines = ["instance\tkind\tmaster\tx_um\ty_um\tcluster\ttie_nets\tclock_net" + ("\tuse" if used else "")]
     for name, kind, master, x, y, cluster, nets, clock in rows:
-        lines.append(f"{name}\t{kind}\t{master}\t{x:.3f}\t{y:.3f}\t{cluster}\t{nets}\t{clock}")
+        line = f"{name}\t{kind}\t{master}\t{x:.3f}\t{y:.3f}\t{cluster}"
+        if used is None:
+            lines.append(f"{line}\t{nets}\t{clock}")
+        elif name in used:
+            lines.append(f"{line}\t-\t-\tused")
+        else:
+            lines.append(f"{line}\t{nets}\t{clock}\t{'tie' if kind == 'TIELO' else 'free'}")
     Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -222,6 +242,54 @@ def main():
     layout.write(args.out / "spares_bad.def")
     write_list(args.out / "spares_bad_list.tsv", rows)
     write_plan(args.out / "spares_bad_plan.tsv", plan)
+
+    # USED SPARES, GOOD CASE
+    # The good layout after a metal-only ECO. The used flop's scan enable goes to the block's own tie cell,
+    # which is no spare tie cell, so it is accepted.
+    plan = {("c01", "NAND2"): "-", ("c01", "INV"): "-", ("c01", "DFF"): "clknet_1_0",
+            ("c02", "NAND2"): "-", ("c02", "INV"): "-", ("c02", "DFF"): "clknet_1_1"}
+    layout = functional("spares_used_good", 40000)
+    rows = add_spares(layout, plan)
+    use_spare(layout, "spare_c01_nand2_0", {"A": "n010", "B": "n011"}, "Y", ("u_f003", "B"))
+    use_spare(layout, "spare_c02_inv_0", {"A": "n020"}, "Y", ("u_f006", "B"))
+    use_spare(layout, "spare_c01_dff_0", {"D": "n030", "SI": "n031", "SE": "logic0"}, "QN", ("u_f009", "B"))
+    layout.write(args.out / "spares_used_good.def")
+    used = {"spare_c01_nand2_0", "spare_c02_inv_0", "spare_c01_dff_0"}
+    write_list(args.out / "spares_used_good_list.tsv", rows, used)
+
+    # USED SPARES, BAD CASE
+    layout = functional("spares_used_bad", 40000)
+    rows = add_spares(layout, plan)
+
+    # Listed as used, still on its tie net with an open output
+    used = {"spare_c01_nand2_0"}
+
+    # Listed as free, its input cut from its tie net
+    layout.nets["spare_c02_inv_0_lo"].remove(("spare_c02_inv_0", "A"))
+
+    # Used, its tie net also on a functional input
+    use_spare(layout, "spare_c01_inv_0", {"A": "n020"}, "Y", ("u_f006", "B"))
+    layout.nets["en"].remove(("u_f012", "B"))
+    layout.connect("spare_c01_inv_0_lo", "u_f012", "B")
+    used.add("spare_c01_inv_0")
+
+    # Used, its tie cell removed
+    use_spare(layout, "spare_c02_nand2_0", {"A": "n040", "B": "n041"}, "Y", ("u_f003", "B"))
+    layout.cells = [cell for cell in layout.cells if cell[0] != "spare_c02_nand2_0_tie"]
+    del layout.nets["spare_c02_nand2_0_lo"]
+    rows = [row for row in rows if row[0] != "spare_c02_nand2_0_tie"]
+    used.add("spare_c02_nand2_0")
+
+    # Used, its tie cell moved one site and listed there
+    use_spare(layout, "spare_c01_dff_0", {"D": "n030", "SI": "n031", "SE": "logic0"}, "QN", ("u_f009", "B"))
+    layout.cells = [(name, master, x - SITE if name == "spare_c01_dff_0_tie" else x, y, orient)
+                    for name, master, x, y, orient in layout.cells]
+    for row in rows:
+        if row[0] == "spare_c01_dff_0_tie":
+            row[3] -= SITE / UNITS
+    used.add("spare_c01_dff_0")
+    layout.write(args.out / "spares_used_bad.def")
+    write_list(args.out / "spares_used_bad_list.tsv", rows, used)
 
 
 if __name__ == "__main__":
