@@ -1,4 +1,4 @@
-"""Writes ECO 1's patch as a netlist of its own, for synthesis to the spare kinds, and counts the result."""
+"""Writes an ECO's patch as a netlist of its own, for synthesis to the spare kinds, and counts the result."""
 import argparse
 import json
 import re
@@ -7,6 +7,7 @@ from collections import Counter
 from pathlib import Path
 
 SCRIPT = "spare_sizing"
+OUTPUT_PINS = {"Y", "CON", "SN", "Q", "QN"}  # the library's output pin names
 
 
 def fail(message):
@@ -34,7 +35,7 @@ def escaped(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
 
 
-def write_patch(plan_path, out):
+def write_patch(plan_path, out, module):
     plan = json.loads(Path(plan_path).read_text())
     if not plan.get("cells"):
         fail(f"{plan_path} holds no cells")
@@ -43,7 +44,7 @@ def write_patch(plan_path, out):
     for cell in plan["cells"]:
         for pin, net in cell["pins"].items():
             name = net.get("new") or net.get("layout")
-            if "new" in net and pin == "Y":
+            if "new" in net and pin in OUTPUT_PINS:
                 driven.add(name)
             else:
                 read.add(name)
@@ -51,7 +52,7 @@ def write_patch(plan_path, out):
     if not outputs:
         fail(f"{plan_path} reconnects no pin to a new net")
     inputs = sorted(read - driven)
-    lines = ["module eco1_patch ("]
+    lines = [f"module {module} ("]
     ports = [f"  input {escaped(name)}" for name in inputs] + [f"  output {escaped(name)}" for name in outputs]
     lines.append(",\n".join(ports))
     lines.append(");")
@@ -107,13 +108,14 @@ def main():
     patch.add_argument("--models", required=True)
     patch.add_argument("--out", required=True)
     patch.add_argument("--dont-use", required=True)
+    patch.add_argument("--module", default="eco1_patch")
     counted = sub.add_parser("count")
     counted.add_argument("--netlist", required=True)
     counted.add_argument("--out", required=True)
     args = parser.parse_args()
     kinds = read_kinds(args.kinds)
     if args.step == "patch":
-        write_patch(args.plan, args.out)
+        write_patch(args.plan, args.out, args.module)
         write_dont_use(args.models, kinds, args.dont_use)
     else:
         count(args.netlist, kinds, args.out)
