@@ -84,9 +84,7 @@
       "+test=reset_fabric",
       "+test=reset_both",
       "+test=reset_access",
-      "+test=ray_queue_level",
-      "+test=batch_fifo_level",
-      "+test=skid_buffer_level"
+      "+test=levels"
     ],
     "timescale": "1ns/1ps"
   },
