@@ -37,8 +37,9 @@ FLOW_DONT_USE_CELLS = *x1p*_ASAP7* $(foreach family,$(XP_FAMILIES),$(family)*xp*
 include tools/tools.mk
 include tools/scan_shift.mk
 include tools/reset_check.mk
+include tools/eco2.mk
 
-.PHONY: spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
+.PHONY: eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
 all: route
 
@@ -495,6 +496,259 @@ check-spare-inputs:
 	if python3 scripts/spare_finder.py --spares $(SPARE_CASES)/spares_good_list.tsv --gates $(SPARE_CASES)/spare_gates_short.tsv \
 	  > $(BUILD)/ci/bad_spare_gates.log 2>&1; then echo "spare_finder found more NAND2 spares than the list holds"; exit 1; fi
 	grep -q "gate g_nand2 wants a NAND2, and all 2 NAND2 spares of the list are taken" $(BUILD)/ci/bad_spare_gates.log
+	$(CHECK_PYTHON) scripts/check_spares.py --def $(SPARE_CASES)/spares_used_good.def --list $(SPARE_CASES)/spares_used_good_list.tsv \
+	  --plan $(SPARE_CASES)/spares_good_plan.tsv --previous $(SPARE_CASES)/spares_good_list.tsv
+	python3 scripts/check_spares.py --list-only --list $(SPARE_CASES)/spares_used_good_list.tsv --plan $(SPARE_CASES)/spares_good_plan.tsv
+	if $(CHECK_PYTHON) scripts/check_spares.py --def $(SPARE_CASES)/spares_used_bad.def --list $(SPARE_CASES)/spares_used_bad_list.tsv \
+	  --plan $(SPARE_CASES)/spares_good_plan.tsv --previous $(SPARE_CASES)/spares_good_list.tsv > $(BUILD)/ci/bad_used_spares.log 2>&1; then \
+	  echo "check_spares passed a bad layout with used spares"; exit 1; fi
+	grep -q "spare_c01_nand2_0/A of used spare spare_c01_nand2_0 is still on tie net spare_c01_nand2_0_lo" $(BUILD)/ci/bad_used_spares.log
+	grep -q "tie cell spare_c01_nand2_0_tie of used spare spare_c01_nand2_0 still drives spare_c01_nand2_0/A" $(BUILD)/ci/bad_used_spares.log
+	grep -q "spare_c01_nand2_0/Y of used spare spare_c01_nand2_0 drives nothing" $(BUILD)/ci/bad_used_spares.log
+	grep -q "spare_c02_inv_0/A is unconnected" $(BUILD)/ci/bad_used_spares.log
+	grep -q "tie cell spare_c02_inv_0_tie drives no spare input" $(BUILD)/ci/bad_used_spares.log
+	grep -q "tie cell spare_c01_inv_0_tie of used spare spare_c01_inv_0 still drives u_f012/B" $(BUILD)/ci/bad_used_spares.log
+	grep -q "used spare spare_c02_nand2_0 has no listed tie cell spare_c02_nand2_0_tie" $(BUILD)/ci/bad_used_spares.log
+	grep -q "spare_c02_nand2_0_tie is missing from the list" $(BUILD)/ci/bad_used_spares.log
+	grep -q "spare_c01_dff_0_tie is listed at 6.507, 4.185, at 6.561, 4.185 before" $(BUILD)/ci/bad_used_spares.log
+	grep -q "check_spares: FAIL: 11 faults" $(BUILD)/ci/bad_used_spares.log
+	if python3 scripts/spare_finder.py --spares $(SPARE_CASES)/spares_used_good_list.tsv --gates $(SPARE_CASES)/spare_gates_good.tsv \
+	  > $(BUILD)/ci/bad_used_spare_gates.log 2>&1; then echo "spare_finder gave out a used spare"; exit 1; fi
+	grep -q "gate g_nand wants a NAND2, and all 1 free NAND2 spares of the list are taken" $(BUILD)/ci/bad_used_spare_gates.log
+
+# RELEASE 1.4: SOURCES
+# Release 1.4 is release 1.3 with ECO 2, a metal-only change. Its patches in eco/eco2 apply after ECO 1's, to
+# a copy of release 1.1's sources and of the interface and the specification. A patch that no longer applies
+# exactly stops the build.
+ECO2_SRC = build/eco2/src
+ECO2_PATCHES = $(wildcard eco/eco2/rtl.patch eco/eco2/bench.patch)
+ECO2_DOCS = doc/interface.rst doc/spec.rst
+
+$(STAMPS)/eco2-src: $(STAMPS)/eco1-src $(ECO2_PATCHES) $(ECO2_DOCS) FORCE
+	$(call stamp)
+
+$(ECO2_SRC)/applied: $(STAMPS)/eco2-src $(ECO1_SRC)/applied
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)/doc
+	cp -r $(addprefix $(ECO1_SRC)/,rtl tb model tests) $(ECO2_SRC)/
+	cp $(ECO2_DOCS) $(ECO2_SRC)/doc/
+	for patch in $(ECO2_PATCHES); do patch -p1 -s -F0 -N -d $(ECO2_SRC) < $$patch; done
+	touch $@
+
+eco2-src: $(ECO2_SRC)/applied
+
+# RELEASE 1.4: SYNTHESIS
+# The patched RTL, synthesized whole as release 1.1's was. It is the sign-off's reference netlist, and the
+# plan takes the changed cones from it.
+ECO2_RTL_FILES = $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
+ECO2_SYNTH_DIR = build/eco2/synth
+ECO2_NETLIST = $(ECO2_SYNTH_DIR)/$(DESIGN).v
+
+$(STAMPS)/eco2-synth: $(ECO2_SRC)/applied $(SYNTH_SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(shell cat $(ECO2_RTL_FILES) 2>/dev/null | sha256sum) $(SYNTH_LIBS) $(DONT_USE_CELLS) LANES=$(LANES))
+
+$(ECO2_NETLIST): $(STAMPS)/eco2-synth
+	@mkdir -p $(ECO2_SYNTH_DIR)
+	RTL_FILES="$(ECO2_RTL_FILES)" $(SYNTH_RUN) $(ECO2_SYNTH_DIR) > $(ECO2_SYNTH_DIR).log 2>&1 \
+	  || { tail -20 $(ECO2_SYNTH_DIR).log; exit 1; }
+	@$(SYNTH_SUMMARY) $(ECO2_SYNTH_DIR).log
+
+eco2-synth: $(ECO2_NETLIST)
+
+$(ECO2_NETLIST): SYNTH_DIR = $(ECO2_SYNTH_DIR)
+
+# RELEASE 1.4: PLAN
+# The changed cones of the patched netlist, cut at nets of release 1.3 that run no higher than the top
+# layer, are synthesized again to the spare kinds. The spare finder gives each gate a spare at the registers
+# that it feeds, and each endpoint below the hold goal at FF in release 1.3's sign-off a delay cell. The
+# connection table is committed; make eco2-plan builds it again and fails if it differs.
+ECO2_PLAN_DIR = build/rel14/plan
+ECO2_TOP_LAYER = M4
+ECO2_HOLD_GOAL_PS = 9.3
+ECO2_HOLD_SPEF = build/signoff/$(DESIGN)-1.3/parasitics/FF.spef
+ECO2_TABLE = flow/eco2_table.tsv
+
+$(ECO2_PLAN_DIR)/plan.json: $(ECO2_NETLIST) $(SPARES_RESULTS)/6_final.gds scripts/eco_plan.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_plan.py --new $(ECO2_NETLIST) --layout $(SPARES_RESULTS)/6_final.v \
+	  --def $(SPARES_RESULTS)/6_final.def --liberty $(ECO1_LIBERTY) --inserted 'scan_in*' 'scan_out*' --prefix eco2_ \
+	  --top-layer $(ECO2_TOP_LAYER) --out $@ | tee $(@D)/plan.log
+
+$(ECO2_PLAN_DIR)/patch_spares.v: $(ECO2_PLAN_DIR)/plan.json $(SPARE_KINDS) scripts/spare_sizing.py tools/eco2.mk
+	$(call patch_models,$(SPARE_PATCH_LIBS),$(@D)/models.v)
+	python3 scripts/spare_sizing.py --kinds $(SPARE_KINDS) patch --plan $< --models $(@D)/models.v --out $(@D)/patch.v \
+	  --dont-use $(@D)/barred.txt --module eco2_patch
+	$(call patch_synth_top,$(SPARE_PATCH_LIBS),$(@D)/models.v,$(@D)/barred.txt,$(@D)/patch.v,$@,eco2_patch)
+	python3 scripts/spare_sizing.py --kinds $(SPARE_KINDS) count --netlist $@ --out $(@D)/patch_counts.tsv
+
+$(ECO2_PLAN_DIR)/hold_%.tsv: $(SPARES_RESULTS)/6_final.def $(ECO2_HOLD_SPEF) scripts/hold_profile.tcl constraints/%.sdc
+	@mkdir -p $(@D)
+	PROFILE_DEF=$< PROFILE_SPEF=$(ECO2_HOLD_SPEF) PROFILE_SDC=constraints/$*.sdc PROFILE_MODE=$* PROFILE_CORNER=FF \
+	  PROFILE_LIMIT=20 PROFILE_OUT=$@.tmp PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/hold_profile.tcl > $(@D)/hold_$*.log 2>&1 \
+	  || { tail -5 $(@D)/hold_$*.log; exit 1; }
+	@grep -q '^HOLD PROFILE END' $(@D)/hold_$*.log || { echo "$*: the profile did not finish"; exit 1; }
+	mv $@.tmp $@
+
+ECO2_PLAN_ARGS = --plan $(ECO2_PLAN_DIR)/plan.json --patch $(ECO2_PLAN_DIR)/patch_spares.v --kinds $(SPARE_KINDS) \
+  --def $(SPARES_RESULTS)/6_final.def --hold $(ECO2_PLAN_DIR)/hold_func.tsv $(ECO2_PLAN_DIR)/hold_shift.tsv \
+  --hold-goal-ps $(ECO2_HOLD_GOAL_PS)
+
+$(ECO2_PLAN_DIR)/gates.tsv: $(ECO2_PLAN_DIR)/patch_spares.v $(ECO2_PLAN_DIR)/hold_func.tsv $(ECO2_PLAN_DIR)/hold_shift.tsv \
+  scripts/metal_eco.py
+	python3 scripts/metal_eco.py targets $(ECO2_PLAN_ARGS) --out $@
+
+$(ECO2_PLAN_DIR)/spares.tsv: $(ECO2_PLAN_DIR)/gates.tsv $(SPARE_COMMITTED_LIST) scripts/spare_finder.py
+	python3 scripts/spare_finder.py --spares $(SPARE_COMMITTED_LIST) --gates $< --out $@ > $(@D)/spare_finder.log
+	@tail -1 $(@D)/spare_finder.log
+
+$(ECO2_PLAN_DIR)/eco2_table.tsv: $(ECO2_PLAN_DIR)/spares.tsv scripts/metal_eco.py
+	python3 scripts/metal_eco.py connect $(ECO2_PLAN_ARGS) --assignment $< --spares $(SPARE_COMMITTED_LIST) \
+	  --summary $(@D)/summary.json --out $@ | tee $(@D)/connect.log
+
+eco2-plan: $(ECO2_PLAN_DIR)/eco2_table.tsv
+	cmp $< $(ECO2_TABLE) && echo "eco2-plan: $(ECO2_TABLE) is up to date"
+
+# RELEASE 1.4: METAL-ONLY STAGE
+# The patch goes into release 1.3's routed layout as a flow variant of its own. No cell moves; the changed
+# nets are routed in a scratch session with every other net held, and their wiring is spliced back.
+ECO2_VARIANT = rel14
+ECO2_DIR = $(ORFS_DIR)/results/asap7/$(DESIGN)/$(ECO2_VARIANT)
+ECO2_RESULTS = build/rel14/results
+ECO2_VIEWS = build/rel14/views
+
+$(STAMPS)/eco2: $(SPARES_DIR)/6_final.gds $(SPARES_VIEWS)/$(DESIGN).spef $(ECO2_TABLE) flow/eco2.tcl flow/eco2_route.tcl \
+  flow/eco2_final.tcl scripts/def_splice.py scripts/route_violations.py $(FLOW_COMMON) FORCE
+	$(call stamp,ECO2_TOP_LAYER=$(ECO2_TOP_LAYER))
+
+$(ECO2_DIR)/6_1_fill.odb: $(STAMPS)/eco2
+	@mkdir -p $(@D)
+	rm -f $@ $(@D)/eco2_*.def
+	ECO_OUT=$(abspath $(@D)) ECO_SPEF=$(abspath $(SPARES_VIEWS)/$(DESIGN).spef) ECO_TABLE=$(abspath $(ECO2_TABLE)) \
+	  ECO_START=$(SPARES_VARIANT) ECO_TOP_LAYER=$(ECO2_TOP_LAYER) $(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) run \
+	  RUN_SCRIPT=$(abspath flow/eco2.tcl) \
+	  RUN_LOG_NAME_STEM=eco2
+	ROUTE_DEF=$(abspath $(@D))/eco2_patched.def ROUTE_NETS=$(abspath $(@D))/eco2_nets.txt \
+	  ROUTE_BRANCHES=$(abspath $(@D))/eco2_branches.txt ROUTE_OUT_DIR=$(abspath $(@D)) \
+	  ROUTE_TOP_LAYER=$(ECO2_TOP_LAYER) $(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) run RUN_SCRIPT=$(abspath flow/eco2_route.tcl) \
+	  RUN_LOG_NAME_STEM=eco2_route
+	python3 scripts/route_violations.py --report $(@D)/eco2_drc.rpt --nets $(@D)/eco2_nets.txt \
+	  --branches $(@D)/eco2_branches.txt --log $(ORFS_DIR)/logs/asap7/$(DESIGN)/$(ECO2_VARIANT)/eco2_route.log
+	python3 scripts/def_splice.py --patched $(@D)/eco2_patched.def --routed $(@D)/eco2_routed.def \
+	  --nets $(@D)/eco2_nets.txt --branches $(@D)/eco2_branches.txt --out $(@D)/eco2_spliced.def
+	ECO_DEF=$(abspath $(@D))/eco2_spliced.def ECO_OUT=$(abspath $(@D)) ECO_TABLE=$(abspath $(ECO2_TABLE)) \
+	  ECO_SDC=$(abspath $(SPARES_DIR))/6_1_fill.sdc $(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) run \
+	  RUN_SCRIPT=$(abspath flow/eco2_final.tcl) RUN_LOG_NAME_STEM=eco2_final
+
+$(ECO2_DIR)/6_final.gds: $(ECO2_DIR)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) do-6_report do-gds
+	cp $(SPARES_DIR)/scan_chains.json $(@D)/
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(ECO2_NETLIST) $(@D)/1_synth.v
+	cp $(addprefix $(ECO2_DIR)/6_final.,odb def gds v) $(@D)/
+	cp $(ECO2_DIR)/6_1_fill.sdc $(@D)/6_final.sdc
+
+eco2: $(ECO2_RESULTS)/6_final.gds
+
+# RELEASE 1.4: VIEWS
+# The release's views, and its spare list, which marks the spares that ECO 2 used.
+ECO2_SPARE_LIST = $(ECO2_VIEWS)/$(DESIGN)_spares.tsv
+
+$(ECO2_SPARE_LIST): $(ECO2_RESULTS)/6_final.gds scripts/spare_list.py $(SPARE_KINDS) $(ECO2_TABLE)
+	@mkdir -p $(@D)
+	$(CHECK_PYTHON) scripts/spare_list.py --def $(ECO2_RESULTS)/6_final.def --kinds $(SPARE_KINDS) --used $(ECO2_TABLE) --out $@
+
+ECO2_VIEW_ARGS = VIEWS=$(ECO2_VIEWS) VIEW_SOURCE=$(ECO2_DIR) VIEW_VARIANT=$(ECO2_VARIANT) VIEW_STAMP=build/rel14/stamps/views
+
+eco2-views: $(ECO2_RESULTS)/6_final.gds $(ECO2_SPARE_LIST)
+	$(MAKE) --no-print-directory views $(ECO2_VIEW_ARGS)
+
+release-views-1.4: eco2-views
+	@mkdir -p views/1.4
+	cp $(addprefix $(ECO2_VIEWS)/,$(RELEASE_VIEWS) $(notdir $(ECO2_SPARE_LIST))) views/1.4/
+
+# RELEASE 1.4: OWN CHECKS
+# The spare check holds the layout to the spare plan, to release 1.3's list and to its own list, which marks
+# the used spares. The wire table sets each spare finder distance beside the routed nets. The mask comparison
+# lists the layers whose drawn shapes differ from release 1.3's GDS and fails on a frozen one. The arrival
+# tables compare the clock at every sink with release 1.3's at FF and SS, from each release's sign-off
+# extraction, since the sign-off's clock tree check compares cells, places and sinks but not wires.
+ECO2_FROZEN_LAYERS = M5 M6 M7 M8 M9 V4 V5 V6 V7 V8 V9
+
+eco2-spare-check: $(ECO2_SPARE_LIST)
+	$(CHECK_PYTHON) scripts/check_spares.py --def $(ECO2_RESULTS)/6_final.def --list $(ECO2_SPARE_LIST) --plan $(SPARE_PLAN) \
+	  --previous $(SPARE_COMMITTED_LIST)
+
+eco2-wires: $(ECO2_RESULTS)/6_final.gds $(ECO2_PLAN_DIR)/spares.tsv
+	python3 scripts/eco_wires.py --assignment $(ECO2_PLAN_DIR)/spares.tsv --table $(ECO2_TABLE) --def $(ECO2_RESULTS)/6_final.def
+
+eco2-floorplan: $(ECO2_RESULTS)/6_final.gds $(BUILD)/floorplan/$(DESIGN).def $(ECO2_SPARE_LIST)
+	$(CHECK_PYTHON) scripts/check_floorplan.py --def $(ECO2_RESULTS)/6_final.def --floorplan $(FLOORPLAN_DEF) \
+	  --settings flow/config.mk --chains $(ECO2_DIR)/scan_chains.json --spares $(ECO2_SPARE_LIST)
+
+eco2-masks: $(ECO2_RESULTS)/6_final.gds
+	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(SPARES_RESULTS)/6_final.gds $(ECO2_RESULTS)/6_final.gds \
+	  --frozen $(ECO2_FROZEN_LAYERS)
+
+build/rel14/congestion.log: $(ECO2_RESULTS)/6_final.gds scripts/route_congestion.tcl
+	CONGESTION_ODB=$(ECO2_DIR)/6_final.odb CONGESTION_REPORT=build/rel14/congestion.rpt \
+	  $(PNR_EXE) -threads $(NUM_CORES) -exit scripts/route_congestion.tcl > $@.tmp 2>&1 || { tail -5 $@.tmp; exit 1; }
+	@grep -q '^CONGESTION END' $@.tmp || { echo "rel14: the report did not finish"; exit 1; }
+	mv $@.tmp $@
+
+eco2-congestion: build/rel14/congestion.log
+	@echo "rel14: $$(grep '^route_congestion:' $<)"
+
+ECO2_ARRIVALS = $(foreach release,rel13 rel14,$(foreach corner,FF SS,build/rel14/arrivals/$(release)_$(corner)_sinks.tsv))
+eco2_def_rel13 = $(SPARES_RESULTS)/6_final.def
+eco2_def_rel14 = $(ECO2_RESULTS)/6_final.def
+eco2_spef_rel13 = build/signoff/$(DESIGN)-1.3/parasitics
+eco2_spef_rel14 = build/signoff/$(DESIGN)-1.4/parasitics
+
+build/rel14/arrivals/%_sinks.tsv: scripts/clock_arrivals.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	ARRIVALS_DEF=$(eco2_def_$(word 1,$(subst _, ,$*))) ARRIVALS_SPEF=$(eco2_spef_$(word 1,$(subst _, ,$*)))/$(word 2,$(subst _, ,$*)).spef \
+	  ARRIVALS_SDC=constraints/func.sdc ARRIVALS_CORNER=$(word 2,$(subst _, ,$*)) ARRIVALS_OUT=$(@D)/$* \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/clock_arrivals.tcl \
+	  > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+	@grep -q '^clock_arrivals: END' $(@D)/$*.log || { echo "$*: the report did not finish"; exit 1; }
+
+eco2-leaves: $(ECO2_ARRIVALS)
+	for corner in FF SS; do echo "clock arrivals at $$corner, release 1.3 against 1.4"; \
+	  python3 scripts/compare_arrivals.py build/rel14/arrivals/rel13_$${corner}_sinks.tsv \
+	    build/rel14/arrivals/rel14_$${corner}_sinks.tsv; done
+
+# Setup at SS and hold at FF at the pins that the change reconnects and at the ready ports, in release 1.3
+# and in release 1.4, from each release's sign-off extraction.
+ECO2_SLACK = $(foreach release,rel13 rel14,$(foreach corner,FF SS,build/rel14/slack/$(release)_$(corner).tsv))
+
+build/rel14/slack/pins.txt: $(ECO2_TABLE)
+	@mkdir -p $(@D)
+	awk -F'\t' 'NR > 2 && $$2 !~ /^spare_/ {print $$2 "/" $$3}' $< > $@
+	printf 'ray_ready\nbrick_ready\n' >> $@
+
+build/rel14/slack/%.tsv: build/rel14/slack/pins.txt scripts/endpoint_slack.tcl constraints/func.sdc
+	SLACK_DEF=$(eco2_def_$(word 1,$(subst _, ,$*))) SLACK_SPEF=$(eco2_spef_$(word 1,$(subst _, ,$*)))/$(word 2,$(subst _, ,$*)).spef \
+	  SLACK_SDC=constraints/func.sdc SLACK_CORNER=$(word 2,$(subst _, ,$*)) SLACK_PINS=$< SLACK_OUT=$@.tmp \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/endpoint_slack.tcl \
+	  > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+	@grep -q '^ENDPOINT SLACK END' $(@D)/$*.log || { echo "$*: the report did not finish"; exit 1; }
+	mv $@.tmp $@
+
+eco2-slack: $(ECO2_SLACK)
+	@echo "pin, then setup and hold in ps: release 1.3 at SS | release 1.4 at SS | release 1.3 at FF | release 1.4 at FF"
+	@paste build/rel14/slack/rel13_SS.tsv build/rel14/slack/rel14_SS.tsv build/rel14/slack/rel13_FF.tsv \
+	  build/rel14/slack/rel14_FF.tsv | cut -f1-3,5-6,8-9,11-12
+
+# The ports' setup and hold arcs in the Liberty views of releases 1.1, 1.3 and 1.4
+ECO2_ARC_PORTS = ray_data ray_valid ray_eop ray_eob brick_data brick_valid brick_eop brick_eob smp_ready
+
+eco2-arcs: eco2-views
+	for corner in ff ss; do echo "Liberty arcs at $$corner in ps, the worst pin of each port"; \
+	  python3 scripts/lib_arcs.py 1.1=views/1.1/$(DESIGN)_$$corner.lib 1.3=views/1.3/$(DESIGN)_$$corner.lib \
+	    1.4=$(ECO2_VIEWS)/$(DESIGN)_$$corner.lib --ports $(ECO2_ARC_PORTS); done
 
 # THE 1.1 GHZ GRADE
 # The grade lays out release 1.1's patched RTL again at 0.909 ns, in a build folder of its own, with its own
@@ -745,12 +999,25 @@ check-bad-inputs:
 	  --liberty $(ECO1_LIBERTY) --prove n1 m2
 	if python3 scripts/eco_plan.py --new tests/cases/checks/eco_plan_new.v --layout tests/cases/checks/eco_plan_layout.v \
 	  --liberty $(ECO1_LIBERTY) --prove n1 m3; then echo "eco_plan proved unequal nets equal"; exit 1; fi
+	$(KLAYOUT_PYTHON) tests/cases/checks/make_eco2_cases.py $(BUILD)/ci/eco2-cases
+	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(BUILD)/ci/eco2-cases/mask_before.gds $(BUILD)/ci/eco2-cases/mask_after.gds --frozen M6 M7
+	if $(KLAYOUT_PYTHON) scripts/mask_diff.py $(BUILD)/ci/eco2-cases/mask_before.gds $(BUILD)/ci/eco2-cases/mask_after.gds \
+	  --frozen M5 M7 > $(BUILD)/ci/bad_masks.log 2>&1; then echo "mask_diff passed a changed frozen layer"; exit 1; fi
+	grep -q "frozen layers changed: M5" $(BUILD)/ci/bad_masks.log
+	python3 scripts/route_violations.py --report $(BUILD)/ci/eco2-cases/route_good_drc.rpt --nets $(BUILD)/ci/eco2-cases/route_nets.txt \
+	  --branches $(BUILD)/ci/eco2-cases/route_branches.txt --log $(BUILD)/ci/eco2-cases/route_good_route.txt
+	if python3 scripts/route_violations.py --report $(BUILD)/ci/eco2-cases/route_bad_drc.rpt --nets $(BUILD)/ci/eco2-cases/route_nets.txt \
+	  --branches $(BUILD)/ci/eco2-cases/route_branches.txt --log $(BUILD)/ci/eco2-cases/route_bad_route.txt > $(BUILD)/ci/bad_route.log 2>&1; \
+	  then echo "route_violations passed a violation on a changed net"; exit 1; fi
+	grep -q "FAIL: 1 violations on changed nets" $(BUILD)/ci/bad_route.log
 
 ci:
 	python3 -m pytest -p no:cacheprovider -q model/test_model.py
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/ci/signoff-function
 	$(MAKE) --no-print-directory eco1-src
 	signoff run $(ECO1_SIGNOFF_CONFIG) --only design,bench,coverage -j $(NUM_CORES) --out $(BUILD)/ci/signoff-function-1.1
+	$(MAKE) --no-print-directory eco2-src
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only design,bench,coverage -j $(NUM_CORES) --out $(BUILD)/ci/signoff-function-1.4
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory g1100-ci-flow
@@ -777,6 +1044,7 @@ define release_signoff
 endef
 
 ECO1_SIGNOFF_CONFIG = signoff/$(DESIGN)_1_1.toml
+ECO2_SIGNOFF_CONFIG = signoff/$(DESIGN)_1_4.toml
 
 # The releases, one after the other, each from its own layout.
 signoff:
@@ -784,6 +1052,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1.1
 	$(MAKE) --no-print-directory signoff-1.2
 	$(MAKE) --no-print-directory signoff-1.3
+	$(MAKE) --no-print-directory signoff-1.4
 
 signoff-1.0: views
 	$(call release_signoff,$(RESULTS),$(VIEWS),$(RTL_FILES),$(SYNTH_DIR)/stages,$(BUILD),$(SIGNOFF_CONFIG),$(DESIGN))
@@ -801,6 +1070,21 @@ signoff-1.3: spares-views
 	$(MAKE) --no-print-directory spares-floorplan
 	$(MAKE) --no-print-directory spares-congestion
 	$(MAKE) --no-print-directory spare-leaves
+
+# Release 1.4 runs the release's checks on its own layout, then the plan's rebuild, the spare check, the
+# wire table, the floorplan and scan target check, the mask comparison, global route from scratch, the
+# arrival and slack tables and the Liberty arcs.
+signoff-1.4: eco2-views
+	$(call release_signoff,$(ECO2_RESULTS),$(ECO2_VIEWS),$(ECO2_RTL_FILES),$(ECO2_SYNTH_DIR)/stages,build/rel14,signoff/$(DESIGN)_1_4.toml,$(DESIGN)-1.4)
+	$(MAKE) --no-print-directory eco2-plan
+	$(MAKE) --no-print-directory eco2-spare-check
+	$(MAKE) --no-print-directory eco2-wires
+	$(MAKE) --no-print-directory eco2-floorplan
+	$(MAKE) --no-print-directory eco2-masks
+	$(MAKE) --no-print-directory eco2-congestion
+	$(MAKE) --no-print-directory eco2-leaves
+	$(MAKE) --no-print-directory eco2-slack
+	$(MAKE) --no-print-directory eco2-arcs
 
 # The 1.1 GHz grade, from its own layout and views in its own build folder
 signoff-1.2:

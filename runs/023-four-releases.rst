@@ -40,7 +40,7 @@ fix), and release 1.3's DEF and spare list equal those of run 022. Release
     checks: all passed, see .../build/rel13/signoff-checks/func.rpt
     checks: all passed, see .../build/rel13/signoff-checks/shift.rpt
     checks: all passed, see .../build/rel13/signoff-checks/flow.rpt
-    equivalence: equivalent (exit 0), see .../build/rel13/signoff-equivalence/eqcheck.log
+    equivalence: equivalent (exit 0), see .../build/rel13/signoff-equivalence/ (the log)
     scan_shift: all 16 chains shift, log in build/rel13/scan-shift/scan_shift.log
     reset_check: 3 runs pass on build/rel13/views/vrs_sampler.v
     report_vt_share: SLVT cells are 5.3% of 50617, within 32.0%

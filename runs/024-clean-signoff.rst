@@ -71,7 +71,7 @@ the constraints and the flow, equivalence, scan shift through all 16
 chains, the four-state reset check, the SLVT share, utilization and the
 clock-tree report. From release 1.3's part::
 
-    equivalence: equivalent (exit 0), see .../build/rel13/signoff-equivalence/eqcheck.log
+    equivalence: equivalent (exit 0), see .../build/rel13/signoff-equivalence/ (the log)
     scan_shift: all 16 chains shift, log in build/rel13/scan-shift/scan_shift.log
     reset_check: 3 runs pass on build/rel13/views/vrs_sampler.v
     report_vt_share: SLVT cells are 5.3% of 50617, within 32.0%
