@@ -294,20 +294,6 @@ def read_locations(def_path):
     return locations
 
 
-def read_high_nets(def_path, top_layer):
-    """Nets whose wiring in the DEF reaches a metal layer above top_layer, such as M4."""
-    top = int(top_layer.lstrip("M"))
-    text = open(def_path).read()
-    start = text.index("\nNETS ")
-    section = text[start:text.index("END NETS", start)]
-    high = set()
-    for entry in section.split("\n    - ")[1:]:
-        layers = [int(number) for number in re.findall(r"(?:ROUTED|NEW)\s+M(\d)", entry)]
-        if layers and max(layers) > top:
-            high.add(entry.split()[0].replace("\\", ""))
-    return high
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
@@ -318,8 +304,6 @@ def main():
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--solver", default="yices-smt2", help="an SMT-LIB 2 solver that reads standard input")
     parser.add_argument("--tries", type=int, default=4, help="candidates tried for each cut point")
-    parser.add_argument("--top-layer", help="a metal-only change reroutes no net whose wiring reaches above this "
-                        "layer: such a net is a cut point only at a register, macro or port")
     parser.add_argument("--out")
     parser.add_argument("--prove", nargs=2, metavar=("NEW_NET", "LAYOUT_NET"),
                         help="only prove one net of the new netlist equal to one of the layout; exit 1 if it is not")
@@ -343,7 +327,6 @@ def main():
     new_values = signatures(new, library, functions, seed_values)
     layout_values = signatures(layout, library, functions, seed_values)
     locations = read_locations(args.def_path)
-    high = read_high_nets(args.def_path, args.top_layer) if args.top_layer else set()
 
     by_value = defaultdict(list)
     for net, value in layout_values.items():
@@ -392,13 +375,7 @@ def main():
     def layout_equal(net):
         if net not in proved:
             proved[net] = None
-            # A register's output may come from a net above the top layer, but only where no copy of it
-            # lies below.
-            candidates = by_value.get(new_values[net], [])
-            driver = new.driver.get(net)
-            if high and driver and not new.leaf(driver[0]):
-                candidates = [candidate for candidate in candidates if candidate not in high]
-            for candidate in sorted(candidates, key=lambda n: (n in high, distance(n), n))[:args.tries]:
+            for candidate in sorted(by_value.get(new_values[net], []), key=lambda n: (distance(n), n))[:args.tries]:
                 if prove_equal(new, layout, library, net, candidate, args.solver):
                     proved[net] = candidate
                     break

@@ -231,7 +231,20 @@
    task automatic clear_errors();
      reg_write(ERRORS, 32'h7f);
      smp_rx.flags_seen = '0;
-@@ -704,6 +835,7 @@
+@@ -689,6 +820,12 @@
+     int brick_sent;
+     ray_sent = ray_tx.sent;
+     brick_sent = brick_tx.sent;
++
++    // Behind the chip's stages a sender can still see ready high in the cycle after the reset starts, and
++    // the word that it sends then counts into its run. The neighbours restart with the reset, and the link
++    // has been quiet since, so the run starts again here.
++    ray_tx.low_run = 0;
++    brick_tx.low_run = 0;
+     send_trivial_rays(3, parity);
+     send_ray_end(8'h5a, parity);
+     for (int i = 0; i < 4; i++) brick_tx.push(1'b0, 1'b0, {$urandom, $urandom, $urandom, $urandom});
+@@ -704,6 +841,7 @@
      ray_tx.hold = 1;
      brick_tx.hold = 1;
      brick_tags.delete();
@@ -239,7 +252,7 @@
      smp_rx.clear_counts();
      rst_n = 1;
    endtask
-@@ -758,6 +890,7 @@
+@@ -758,6 +896,7 @@
      $display("FIGURE samples_per_cycle %0.4f", per_cycle);
      $display("FIGURE lane_occupancy %0.4f", occupancy);
      $display("FIGURE cycles %0d", int'($realtime / (period_ns * 1ns)));
@@ -247,7 +260,7 @@
      note($sformatf("%0d samples in %0d busy cycles, %0d active cycles, live sum %0d, %0d lanes",
                     samples, busy, active, live, lanes));
      if (per_cycle < 0.9) fail($sformatf("samples_per_cycle %0.4f below 0.9", per_cycle));
-@@ -1062,6 +1195,7 @@
+@@ -1062,6 +1201,7 @@
  
      // RAY OVERFLOW
      // The sender ignores ray_ready while no brick is there, then keeps the rule again.
@@ -255,7 +268,7 @@
      ray_tx.break_rule = 1;
      send_trivial_rays(170, parity);
      while (!ray_tx.idle()) @(posedge clk);
-@@ -1110,6 +1244,7 @@
+@@ -1110,6 +1250,7 @@
      reg_write(IRQ_MASK, 32'h7f);
      check_irq(1, "all flags masked in");
      clear_errors();
@@ -263,7 +276,7 @@
      check_irq(0, "ERRORS cleared");
      reg_write(IRQ_MASK, 0);
    endtask
-@@ -1636,6 +1771,153 @@
+@@ -1636,6 +1777,153 @@
      check_quiet_registers("after the reset sweep");
    endtask
  
@@ -417,7 +430,7 @@
    // MAIN
    initial begin
      if (!$value$plusargs("test=%s", test)) test = "workload";
-@@ -1647,6 +1929,11 @@
+@@ -1647,6 +1935,11 @@
      $display("NOTE test %s, clk %0.3f ns, hclk %0.4f ns, resets %0.2f ns", test, period_ns, hclk_period_ns, reset_ns);
  
      startup();
@@ -429,7 +442,7 @@
      case (test)
        "workload": run_workload();
        "stalls": run_stalls();
-@@ -1659,10 +1946,23 @@
+@@ -1659,10 +1952,23 @@
        "reset_fabric": run_reset_fabric();
        "reset_both": run_reset_both();
        "reset_access": run_reset_access();
