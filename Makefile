@@ -558,10 +558,10 @@ eco2-synth: $(ECO2_NETLIST)
 $(ECO2_NETLIST): SYNTH_DIR = $(ECO2_SYNTH_DIR)
 
 # RELEASE 1.4: PLAN
-# The changed cones of the patched netlist, cut at nets of release 1.3 that run no higher than the top
-# layer, are synthesized again to the spare kinds. The spare finder gives each gate a spare at the registers
-# that it feeds, and each endpoint below the hold goal at FF in release 1.3's sign-off a delay cell. The
-# connection table is committed; make eco2-plan builds it again and fails if it differs.
+# The changed cones of the patched netlist, cut at nets that release 1.3 already carries, are synthesized
+# again to the spare kinds. The spare finder gives each gate a spare at the registers that it feeds, and each
+# endpoint below the hold goal at FF in release 1.3's sign-off a delay cell. The connection table is
+# committed; make eco2-plan builds it again and fails if it differs.
 ECO2_PLAN_DIR = build/rel14/plan
 ECO2_TOP_LAYER = M4
 ECO2_HOLD_GOAL_PS = 9.3
@@ -572,7 +572,7 @@ $(ECO2_PLAN_DIR)/plan.json: $(ECO2_NETLIST) $(SPARES_RESULTS)/6_final.gds script
 	@mkdir -p $(@D)
 	python3 scripts/eco_plan.py --new $(ECO2_NETLIST) --layout $(SPARES_RESULTS)/6_final.v \
 	  --def $(SPARES_RESULTS)/6_final.def --liberty $(ECO1_LIBERTY) --inserted 'scan_in*' 'scan_out*' --prefix eco2_ \
-	  --top-layer $(ECO2_TOP_LAYER) --out $@ | tee $(@D)/plan.log
+	  --out $@ | tee $(@D)/plan.log
 
 $(ECO2_PLAN_DIR)/patch_spares.v: $(ECO2_PLAN_DIR)/plan.json $(SPARE_KINDS) scripts/spare_sizing.py tools/eco2.mk
 	$(call patch_models,$(SPARE_PATCH_LIBS),$(@D)/models.v)
@@ -618,12 +618,13 @@ ECO2_RESULTS = build/rel14/results
 ECO2_VIEWS = build/rel14/views
 
 $(STAMPS)/eco2: $(SPARES_DIR)/6_final.gds $(SPARES_VIEWS)/$(DESIGN).spef $(ECO2_TABLE) flow/eco2.tcl flow/eco2_route.tcl \
-  flow/eco2_final.tcl scripts/def_splice.py scripts/route_violations.py $(FLOW_COMMON) FORCE
+  flow/eco2_final.tcl scripts/def_splice.py scripts/route_violations.py scripts/eco_drc.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,ECO2_TOP_LAYER=$(ECO2_TOP_LAYER))
 
 $(ECO2_DIR)/6_1_fill.odb: $(STAMPS)/eco2
 	@mkdir -p $(@D)
-	rm -f $@ $(@D)/eco2_*.def
+	rm -rf $@ $(@D)/eco2_*.def $(@D)/eco2_final_drc
+	mkdir -p $(@D)/eco2_final_drc
 	ECO_OUT=$(abspath $(@D)) ECO_SPEF=$(abspath $(SPARES_VIEWS)/$(DESIGN).spef) ECO_TABLE=$(abspath $(ECO2_TABLE)) \
 	  ECO_START=$(SPARES_VARIANT) ECO_TOP_LAYER=$(ECO2_TOP_LAYER) $(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) run \
 	  RUN_SCRIPT=$(abspath flow/eco2.tcl) \
@@ -639,6 +640,10 @@ $(ECO2_DIR)/6_1_fill.odb: $(STAMPS)/eco2
 	ECO_DEF=$(abspath $(@D))/eco2_spliced.def ECO_OUT=$(abspath $(@D)) ECO_TABLE=$(abspath $(ECO2_TABLE)) \
 	  ECO_SDC=$(abspath $(SPARES_DIR))/6_1_fill.sdc $(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) run \
 	  RUN_SCRIPT=$(abspath flow/eco2_final.tcl) RUN_LOG_NAME_STEM=eco2_final
+	ECO_DEF=$(@D)/eco2_spliced.def ECO_NETS=$(@D)/eco2_nets.txt ECO_REPORT=$(@D)/eco2_final_drc/markers.rpt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -threads $(NUM_CORES) -no_init -exit scripts/eco_drc.tcl \
+	  > $(@D)/eco2_final_drc.log 2>&1 || { tail -5 $(@D)/eco2_final_drc.log; rm -f $@; exit 1; }
+	@grep -h '^eco_drc:' $(@D)/eco2_final_drc.log
 
 $(ECO2_DIR)/6_final.gds: $(ECO2_DIR)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) do-6_report do-gds
