@@ -21,9 +21,9 @@ set path_shape [odb::new_dbWirePathShape]
 set top_level [[[ord::get_db_tech] findLayer $::env(ROUTE_TOP_LAYER)] getRoutingLevel]
 
 # BRANCHES
-# A net that keeps its wires hands its new pins to a net of their own, whose other pin is one segment of
-# the old wiring, the nearest at or below the top layer and above M1. That segment leaves the held shapes,
-# so that the pin and the wiring do not overlap.
+# A net that keeps its wires hands its new pins to a net of their own, whose other pin is the middle of one
+# segment of the old wiring, the nearest at or below the top layer and above M1. That part leaves the held
+# shapes, so that the pin and the wiring do not overlap.
 set anchors {}
 set list [open $::env(ROUTE_BRANCHES)]
 foreach name [split [string trim [read $list]] "\n"] {
@@ -64,13 +64,24 @@ foreach name [split [string trim [read $list]] "\n"] {
   odb::delete_dbWirePathItr $walk
   if {![llength $best]} { error "eco2_route: $name has no segment to branch from" }
   lassign $best distance layer x1 y1 x2 y2
+
+  # The pin leaves two pitches of the segment at each end to the held wiring, so that the segment's line
+  # ends keep their spacing to the neighbours as held wires.
+  set trim [expr {2 * [$layer getPitch]}]
+  if {$x2 - $x1 > $y2 - $y1} {
+    set pin [list [expr {$x1 + $trim}] $y1 [expr {$x2 - $trim}] $y2]
+    set ends [list [list $x1 $y1 [expr {$x1 + $trim}] $y2] [list [expr {$x2 - $trim}] $y1 $x2 $y2]]
+  } else {
+    set pin [list $x1 [expr {$y1 + $trim}] $x2 [expr {$y2 - $trim}]]
+    set ends [list [list $x1 $y1 $x2 [expr {$y1 + $trim}]] [list $x1 [expr {$y2 - $trim}] $x2 $y2]]
+  }
   set bterm [odb::dbBTerm_create $branch eco2_anchor_$name]
   $bterm setSigType SIGNAL
   $bterm setIoType INOUT
   set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+  odb::dbBox_create $bpin $layer {*}$pin
   $bpin setPlacementStatus PLACED
-  dict set anchors $name [list [$layer getName] $x1 $y1 $x2 $y2]
+  dict set anchors $name [list [list [$layer getName] $x1 $y1 $x2 $y2] $ends]
   dict set changed eco2_branch_$name 1
   puts "eco2_route: $name branches from [$layer getName] ($x1 $y1) ($x2 $y2), [format %.1f [expr {$distance / 1000.0}]] um from its new pins"
 }
@@ -94,7 +105,10 @@ foreach net [$block getNets] {
         set shape [odb::dbWirePathShape_shape_get $path_shape]
         if {[$shape isVia]} continue
         set layer [$shape getTechLayer]
-        if {$anchor eq [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} continue
+        if {[lindex $anchor 0] eq [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+          foreach end [lindex $anchor 1] { odb::dbSBox_create $swire $layer {*}$end NONE }
+          continue
+        }
         odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
         incr boxes
       }

@@ -17,7 +17,8 @@ corner = "$power_corner"
 
 # METAL-ONLY ECO
 # Release 1.4 is release 1.3's layout with ECO 2 made in metal alone, from the spares. The change routes on
-# M1 to M4; the layers above it are release 1.3's.
+# M1 to M4, and the five nets that it reads above M4 keep their wires and gain a branch; the layers above M4
+# are release 1.3's.
 [frozen]
 start = "build/rel13/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
@@ -40,12 +41,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The plan's 155 changed nets: 21 nets of release 1.3 that the patch reads, 2 nets that lose the ready
-# registers' D pins, 21 new patch nets, the 51 cut tie nets, and for each of the 30 delay cells the net
+# The plan's 170 changed nets: 22 nets of release 1.3 that the patch reads, 2 nets that lose the ready
+# registers' D pins, 28 new patch nets, the 58 cut tie nets, and for each of the 30 delay cells the net
 # that fed its endpoint and the new one to it. Every other net is held, so no neighbour is counted.
 [[goal]]
 figure = "nets_rerouted"
-max = 155
+max = 170
 
 # Release 1.1's worst hold at FF, which the delay cells restore
 [[goal]]
