@@ -7,7 +7,9 @@ second set of cases (S) came from a later reading of the plan, and a third
 (C) from a review of the changes made to the architecture since, read from
 the requirements, the plan and the specification alone. A fourth set (G)
 covers the 1.1 GHz grade of release 1.1 (specification, The 1.1 GHz
-grade). Each finding that
+grade), a fifth (P) the spare cells of release 1.3, and a sixth (E) the
+metal-only ECO of release 1.4 (interface, Flow control levels). Each finding
+that
 held is listed with its failing case, its severity, the fix now in the
 specification, and the testbench run or flow run that covers it. Testbench
 runs are named by their ``+test`` argument.
@@ -340,3 +342,77 @@ runs are named by their ``+test`` argument.
        2.160% at TT. No spare flop's leaf buffer now lies within 15 um of
        it: 2.146% at TT and 2.478% at SS (1.1: 2.145% and 2.477%).
      - sign-off ir at TT and at SS (``-D power_corner=SS``), run 022
+   * - E1
+     - The chip's register stage on each north link makes a four-word
+       sender put six words on the block's pins after ``ready`` falls.
+       Counted as the interface counts, the batch FIFO (eight places, no
+       input-register place) must take the word that arrives while
+       ``ready`` is high, the one after it and six more, so its level is 0.
+       A level of 1 lets a ninth record arrive, which is dropped and sets
+       the overflow flag.
+     - high
+     - The record level is 0: ``ray_ready`` rises only while no batch
+       record is held. A record leaves when its batch closes, and the next
+       batch's rays then arrive while the next brick loads, so the level
+       costs no throughput.
+     - ``levels`` (8 records taken behind the stages, 6 without them);
+       fault ``batch_fifo_level_1``; workload 17,411 cycles against 17,371
+       in release 1.3 (run 025)
+   * - E2
+     - The skid buffer has no bypass, so a brick that streams a word a
+       cycle while the loader takes one holds two words, one in the input
+       register and one in the buffer. A plain level of 1 drops
+       ``brick_ready`` in every such stream: a brick then loads in at least
+       800 cycles instead of 515, and the workload takes 20,786 cycles
+       (+19.7%) while samples per busy cycle stay at 1.0.
+     - high
+     - The level counts the words held after the loader's pop of the same
+       cycle, which has left for the banks. The stream then holds one word
+       and keeps ``ready`` high, and the room derivation is unchanged,
+       since no word leaves after the cycle that meets the level.
+     - workload's brick load time (515 cycles at least) and the
+       ``bench_cycles`` goal; the plain level, run on the bench as a probe
+       (run 025); fault ``skid_buffer_level_2``
+   * - E3
+     - A sender that reacts in six words with no loop delay streams faster
+       than the chip's loop, so a bench built that way tests neither the
+       delayed fall of ``ready`` that the sender sees nor the two words on
+       their way.
+     - medium
+     - The bench puts one register stage each way between each sender and
+       the block, in every test. The ``levels`` test fills each of the
+       three stores in turn behind the stages and again without them, and
+       checks that no overflow flag rises, no word is lost and every batch
+       pairs with its brick.
+     - ``levels``; faults ``release_1_1_rtl`` (the ray queue overflows),
+       ``ray_queue_level_121``, ``batch_fifo_level_1`` and
+       ``skid_buffer_level_2``, each failing the bench at the overflow check
+   * - E4
+     - On a routed database the router lays neighbours and clock trunks
+       again and stops at the old guides below the top layer, so a metal
+       change routed there moves wires that it does not own and can reach
+       any layer.
+     - high
+     - The changed nets are routed in a scratch session from the patched
+       DEF, where every other net is special wiring with its segments,
+       vias and patches. Five nets that the patch reads run above M4: they
+       keep their wires, and a branch joins them from one of their own
+       segments. The wiring is spliced into the patched DEF, and a rule
+       check of the final layout around every changed net must find no
+       marker. ``nets_rerouted`` is bounded by the plan's exact count, with
+       nothing for neighbours.
+     - sign-off frozen (``nets_rerouted`` 170, layers M5 to M9 and V4 to V9
+       unchanged) and routing; ``make eco2-masks`` (V1 to V4 and M2 to M4
+       changed); the first layout, whose held shapes lacked the routing patches
+       and vias, failed sign-off's routing check on 10 markers, which the
+       final rule check also finds (run 025)
+   * - E5
+     - Sign-off's timing check accepts any hold of zero or more, while the
+       spare flops of release 1.3 left +6.7 ps at FF, and flat timing at a
+       top costs a block 4 to 6 ps.
+     - medium
+     - Every endpoint below +9.3 ps at FF in release 1.3's sign-off gets a
+       spare delay cell on its data input (30 endpoints, all in functional
+       mode), and a goal holds ``hold_slack_ns`` at 0.0093 or more.
+     - sign-off goals (``hold_slack_ns``); ``make eco2-slack`` (setup at SS
+       and hold at FF on each changed path, run 025)

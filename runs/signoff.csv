@@ -53,6 +53,24 @@ vrs_sampler-1.3,setup_slack_ns,0.026738
 vrs_sampler-1.3,synth_cells,45126
 vrs_sampler-1.3,timed_endpoints,41298
 vrs_sampler-1.3,wire_length_um,332937
+vrs_sampler-1.4,bench_cycles,17411
+vrs_sampler-1.4,bench_lane_occupancy,0.9326
+vrs_sampler-1.4,bench_samples_per_cycle,1
+vrs_sampler-1.4,cell_area_um2,7864.95
+vrs_sampler-1.4,core_area_um2,20729.4
+vrs_sampler-1.4,die_area_um2,22296.4
+vrs_sampler-1.4,excepted_endpoints,2366
+vrs_sampler-1.4,exceptions,18
+vrs_sampler-1.4,hold_slack_ns,0.009452
+vrs_sampler-1.4,lane_occupancy,0.9326
+vrs_sampler-1.4,max_delays_ns,1
+vrs_sampler-1.4,multicycles,7
+vrs_sampler-1.4,period_ns,1
+vrs_sampler-1.4,power_mw,65.3666
+vrs_sampler-1.4,setup_slack_ns,0.026726
+vrs_sampler-1.4,synth_cells,45261
+vrs_sampler-1.4,timed_endpoints,41300
+vrs_sampler-1.4,wire_length_um,336125
 vrs_sampler_1100,bench_cycles,17400
 vrs_sampler_1100,bench_lane_occupancy,0.9326
 vrs_sampler_1100,bench_samples_per_cycle,1
