@@ -194,6 +194,89 @@ flavour. It takes its gates from the spare list:
 - Unused spare flops stay out of the chains, with SE tied, so that shift
   never reaches them.
 
+Release 1.4: six-word reaction
+------------------------------
+
+Release 1.4 is release 1.3 with ECO 2 made in metal alone. The chip puts
+one register stage each way on the two north links, so a ray or brick
+sender that keeps its four-word rule puts up to six words on the block's
+pins after ``ready`` falls there. The block leaves room for them with new
+ready levels (interface, Flow control levels, in the second ECO patch):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Level in releases 1.0 to 1.3
+     - Level in release 1.4
+   * - ray queue (descriptors in the input register and queue)
+     - 122
+     - 120
+   * - batch FIFO (records in the input register and FIFO)
+     - 2
+     - 0
+   * - brick skid buffer (words in the input register and buffer)
+     - 3
+     - 1, counted after the loader's pop of the same cycle
+
+A sender whose words reach the block with no loop delay sends at most four
+and works with release 1.4 unchanged. The sample link keeps the four-word
+rule, with the block as sender. The record level of 0 holds ``ray_ready``
+low while a batch record waits, which costs the workload no throughput,
+because the next batch's rays arrive while the next brick loads: 17,411
+cycles behind the chip's stages against 17,371 in release 1.3, with one
+sample per busy cycle and a brick load of 515 cycles at least (run 025).
+
+The change used 58 spares: 28 gates for the two ready registers' new
+levels and 30 HB4xp67 delay cells, one on the data input of each endpoint
+below +9.3 ps of hold at FF in release 1.3. Twelve gates of the old levels
+stay in place with their inputs connected and their outputs open. What the
+chip sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 against release 1.3
+   * - masks
+     - V1, M2, V2, M3, V3 and M4 change. V0, M1 and every layer from V4 up
+       are release 1.3's, and so are all base layers: no cell is added,
+       removed, moved, resized or swapped
+   * - LEF abstract
+     - equal, byte for byte (and so equal to release 1.1's)
+   * - hold at FF inside the block
+     - +9.45 ps (1.3: +6.7 ps; 1.1: +9.3 ps)
+   * - setup at SS inside the block
+     - +26.7 ps, as in 1.3; at TT +226 ps (1.3: +306 ps), where the delay
+       cells now set the worst path
+   * - Liberty views
+     - the ports whose register got a delay cell trade hold for setup: at
+       SS ``ray_eob`` needs -27.9 ps of hold and 150.1 ps of setup (1.3:
+       189.9 and -113.3), the worst ``ray_data`` bit 206.7 ps of setup
+       (-92.2), and ``smp_ready`` 141.6 ps of hold (208.7). The worst
+       ``ray_data`` hold arc falls to 200.3 ps (204.5); the other ports
+       move by 2.1 ps at most (``ray_valid`` at SS)
+   * - netlist, GDS, SPEF
+     - 58 spares connected and 170 nets routed; every other net's wiring
+       is release 1.3's
+   * - SDCs, scan chains, chain list
+     - chains and chain list unchanged; the SDCs' port budgets are
+       referenced to another register of the same clock arrival
+   * - power at the workload, static drop
+     - 65.37 mW and 2.146% at TT, 63.60 mW and 2.478% at SS (1.3: 65.35 mW
+       and 2.146%, 63.59 mW and 2.478%); leakage 1.35 mW at TT and 1.82 mW
+       at SS, as in 1.3, since a used spare leaked before as well
+
+The setup arcs of the delayed ports leave the chip the rest of the cycle
+after its stage register: a ``ray_data`` word must reach the block's pin
+206.7 ps before the edge at SS, where release 1.3 took it up to 92.2 ps
+after. A chip built with release 1.3 takes release 1.4 by swapping the
+netlist, GDS, SPEF and Liberty views and making the six masks.
+
+The 1.1 GHz grade (release 1.2) has no spare cells and keeps the
+four-word levels. A chip on the grade that adds the register stages needs
+a new layout of the grade with the second ECO patch.
+
 Views
 -----
 
