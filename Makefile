@@ -39,7 +39,7 @@ include tools/scan_shift.mk
 include tools/reset_check.mk
 include tools/eco2.mk
 
-.PHONY: eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
+.PHONY: eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
 all: route
 
@@ -724,6 +724,16 @@ eco2-leaves: $(ECO2_ARRIVALS)
 	for corner in FF SS; do echo "clock arrivals at $$corner, release 1.3 against 1.4"; \
 	  python3 scripts/compare_arrivals.py build/rel14/arrivals/rel13_$${corner}_sinks.tsv \
 	    build/rel14/arrivals/rel14_$${corner}_sinks.tsv; done
+
+# The picture marks the used spares and the nets that the connection table wires, on release 1.4's layout.
+build/rel14/pictures/layout_eco2.png: $(ECO2_RESULTS)/6_final.gds $(ECO2_TABLE) scripts/eco_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(abspath $(ECO2_RESULTS)/6_final.def) \
+	  PICTURE_TABLE=$(abspath $(ECO2_TABLE)) PICTURE_OUT=$(abspath $(@:.png=_rgb.png)) \
+	  $(OPENROAD) -no_init -exit scripts/eco_picture.tcl
+	magick $(@:.png=_rgb.png) +dither -colors 64 PNG8:$@
+
+eco2-picture: build/rel14/pictures/layout_eco2.png
 
 # Setup at SS and hold at FF at the pins that the change reconnects and at the ready ports, in release 1.3
 # and in release 1.4, from each release's sign-off extraction.
