@@ -342,3 +342,14 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 0
      - 48,955, 49,003, 51,423, 50,617
      - 7,731, 7,734, 7,971, 7,865
+   * - 025
+     - 02718da (release 1.4, in the tree; records in c8f7d1b)
+     - 7
+     - metal-only ECO 2 on release 1.3, three layouts; sign-off --record PASS for 1.4, own checks pass
+     - +26.7
+     - 0
+     - +9.45
+     - 0 (from scratch)
+     - 0
+     - 50,617
+     - 7,865
