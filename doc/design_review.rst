@@ -402,7 +402,7 @@ runs are named by their ``+test`` argument.
        marker. ``nets_rerouted`` is bounded by the plan's exact count, with
        nothing for neighbours.
      - sign-off frozen (``nets_rerouted`` 170, layers M5 to M9 and V4 to V9
-       unchanged) and routing; ``make eco2-masks`` (V1 to V4 and M2 to M4
+       unchanged) and routing; ``make eco2-masks`` (V1 to V3 and M2 to M4
        changed); the first layout, whose held shapes lacked the routing patches
        and vias, failed sign-off's routing check on 10 markers, which the
        final rule check also finds (run 025)
