@@ -39,7 +39,9 @@ word is in the banks: a stream that the loader takes a word a cycle then
 holds one word and keeps ``ready`` high. The RTL change is two constants
 in ``vrs_ray_rx`` and the comparison at the D input of ``brick_ready``,
 which now subtracts the existing ``pop``; no flop changes, so the patch
-needs spare gates only.
+needs spare gates only. The rest of the specification and the reference
+model need no change, since the model gives the samples and not the links'
+timing.
 
 The bench patch (``eco/eco2/bench.patch``) puts the senders behind a
 register stage each way in every test and adds the ``levels`` test, which
