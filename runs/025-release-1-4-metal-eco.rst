@@ -352,9 +352,75 @@ The ports' Liberty arcs, the worst pin of each port, in ps
 than 0.7 ps.
 
 Spare finder distance against the routed wire (``make eco2-wires``): the
-net that a patch gate drives runs 0.5 to 70.6 um; a delay cell's two nets
-run within 13 um of twice the finder's distance, the longest 74.4 and 74.8
-um (``spare_c33_dly_1``, 71.9 um from its endpoint). Release 1.3's
+net that a patch gate drives runs 0.5 to 70.6 um; a delay cell's input and
+output nets each run within 14 um of the finder's distance, the longest
+74.4 and 74.8 um (``spare_c33_dly_1``, 71.9 um from its endpoint). The
+input nets of a patch gate include the whole of each net that it reads,
+old wiring and new. Each gate of the patch and each delay cell, with the
+finder's distance from its target and the routed length of its nets in
+um::
+
+    gate       spare                  finder um output net um input nets um
+    _48402_    spare_c09_nand2_0           17.0           0.5          75.6
+    _48403_    spare_c09_nor2_0            16.7           4.6          41.0
+    _48404_    spare_c09_and2_0            17.9           3.0          68.8
+    _48405_    spare_c06_and2_0            22.0          70.6         230.7
+    _48406_    spare_c09_aoi22_0           21.1           3.6          93.4
+    _48407_    spare_c06_inv_0             16.6          46.9          14.9
+    _48408_    spare_c06_aoi22_0           22.5          59.5         182.7
+    _48409_    spare_c09_aoi21_0           17.5          19.8         110.0
+    _48410_    spare_c11_and2_0            35.0          49.1          90.4
+    _48411_    spare_c09_inv_0              3.6          19.0          14.7
+    _48412_    spare_c14_and2_0            37.1          46.9         111.0
+    _48413_    spare_c09_xor2_0             7.4           5.4          65.9
+    _48414_    spare_c09_inv_1              4.4           2.4          55.9
+    _48415_    spare_c09_or2_0              4.6          14.3          55.7
+    _48416_    spare_c09_nor2_1             7.2          16.2         111.0
+    _48417_    spare_c09_nand2_1            8.2           6.6          35.2
+    _48418_    spare_c09_oai22_0            4.1          51.2          82.1
+    _48419_    spare_c11_inv_0             19.4          58.1          21.9
+    _48420_    spare_c08_and2_0            47.5          67.4         109.1
+    _48421_    spare_c15_and2_0            57.6          45.9         125.5
+    _48422_    spare_c11_nor2_0            15.5          49.7          35.2
+    _48423_    spare_c11_aoi22_0           12.3          15.1         168.6
+    _48424_    spare_c11_nor2_1            16.4          45.1          72.4
+    _48425_    spare_c14_aoi22_0           41.5          51.6         204.0
+    _48426_    spare_c11_inv_1             20.2           2.3          58.8
+    _48427_    spare_c11_or2_0             18.1          19.9          24.6
+    _48428_    spare_c09_oai22_1            6.6          67.2         145.4
+    _48429_    spare_c12_and2_0            62.7          65.0         276.7
+    delay0     spare_c34_dly_6              1.1           0.8           1.0
+    delay1     spare_c34_dly_5              3.2           3.8           4.5
+    delay2     spare_c34_dly_12             0.8           1.7           1.7
+    delay3     spare_c34_dly_4              2.4           3.0           3.2
+    delay4     spare_c34_dly_3              3.2           3.9           4.5
+    delay5     spare_c34_dly_11             3.2           3.1           3.8
+    delay6     spare_c34_dly_2              3.8           5.0           4.6
+    delay7     spare_c34_dly_10             4.4           5.3           6.4
+    delay8     spare_c34_dly_9              8.3           9.3           9.6
+    delay9     spare_c34_dly_1              8.0           8.9           9.0
+    delay10    spare_c34_dly_0              8.9          10.0          10.5
+    delay11    spare_c34_dly_8             11.3          11.7          12.0
+    delay12    spare_c00_dly_0             17.5          17.6          18.3
+    delay13    spare_c34_dly_7              9.7          10.7          11.1
+    delay14    spare_c36_dly_1             12.0          12.3          12.5
+    delay15    spare_c36_dly_0             12.2          13.1          13.4
+    delay16    spare_c31_dly_3             48.9          55.9          56.3
+    delay17    spare_c31_dly_2             41.5          54.8          51.8
+    delay18    spare_c01_dly_0             17.8          17.3          16.7
+    delay19    spare_c07_dly_1              3.2           3.1           3.9
+    delay20    spare_c31_dly_1             44.8          53.3          55.4
+    delay21    spare_c31_dly_0             45.3          57.1          59.2
+    delay22    spare_c37_dly_0             52.6          52.5          52.8
+    delay23    spare_c37_dly_1             52.4          51.9          51.9
+    delay24    spare_c25_dly_0             44.3          48.6          49.2
+    delay25    spare_c35_dly_3             49.1          50.6          51.2
+    delay26    spare_c35_dly_2             53.6          56.0          55.2
+    delay27    spare_c35_dly_1             50.2          51.7          51.6
+    delay28    spare_c35_dly_0             54.4          55.4          57.6
+    delay29    spare_c33_dly_1             71.9          74.4          74.8
+    eco_wires: 58 spares; longest output net 74.4 um at spare_c33_dly_1
+ Release 1.3's
 estimate of 40.8 um for ECO 1's gates held for a patch placed at its fan-in
 registers; this patch, placed at the registers that it feeds, found its
 AND2 gates up to 62.7 um away, since each cluster holds one.
