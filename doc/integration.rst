@@ -229,9 +229,9 @@ sample per busy cycle and a brick load of 515 cycles at least (run 025).
 
 The change used 58 spares: 28 gates for the two ready registers' new
 levels and 30 HB4xp67 delay cells, one on the data input of each endpoint
-below +9.3 ps of hold at FF in release 1.3. Twelve gates of the old levels
-stay in place with their inputs connected and their outputs open. What the
-chip sees:
+below +9.3 ps of hold at FF in release 1.3. The twelve gates of the old
+levels stay in place with their inputs connected, and the last of each old
+comparison drives nothing. What the chip sees:
 
 .. list-table::
    :header-rows: 1
