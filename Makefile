@@ -649,7 +649,7 @@ $(ECO2_DIR)/6_final.gds: $(ECO2_DIR)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) do-6_report do-gds
 	cp $(SPARES_DIR)/scan_chains.json $(@D)/
 
-$(ECO2_RESULTS)/6_final.gds: $(ECO2_DIR)/6_final.gds
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_DIR)/6_final.gds $(ECO2_NETLIST)
 	@mkdir -p $(@D)
 	cp $(ECO2_NETLIST) $(@D)/1_synth.v
 	cp $(addprefix $(ECO2_DIR)/6_final.,odb def gds v) $(@D)/
