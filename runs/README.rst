@@ -353,3 +353,14 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 0
      - 50,617
      - 7,865
+   * - 026
+     - 02718da, clean checkout, five releases; 1.4 finished with 8b00faa
+     - 7
+     - make signoff --release: PASS for 1.0 to 1.3 (130 min), stop in 1.4's results copy on a Makefile fault; with 8b00faa, make signoff-1.4 PASS and every own check (38 min); CI 12.4 min
+     - +26.9 (1.0, 1.1), +22.7 (1.2), +26.7 (1.3, 1.4)
+     - 0
+     - +6.8, +9.3, +11.4, +6.7, +9.45
+     - 0 (1.3 and 1.4 from scratch)
+     - 0
+     - 48,955, 49,003, 51,423, 50,617, 50,617
+     - 7,731, 7,734, 7,971, 7,865, 7,865
