@@ -112,8 +112,9 @@ tree from which the releases were made: releases 1.0, 1.1, 1.2, 1.3 and
 synthesized netlist equals the tree's. The committed views of every
 release were held by sign-off's rebuilt check and passed.
 
-What this run does not cover
-----------------------------
+CI
+--
 
-This run did not run CI. CI passed on d8c9095 when it landed, in 593 s
-(9.9 minutes), against the 20-minute bound.
+``.ci/run`` on a fresh clone of 4128bb6 (this record's commit, whose files
+beside d8c9095 are records only), with an empty HOME, passed in 817 s
+(13.6 minutes, exit 0), against the 20-minute bound.

@@ -367,7 +367,7 @@ are placed standard cells without taps and fill; area is standard-cell area.
    * - 027
      - d8c9095, clean checkout, five releases
      - 7
-     - make signoff --release: PASS for 1.0, 1.1, 1.2, 1.3 and 1.4 without a stop, every own check (162 min, exit 0)
+     - make signoff --release: PASS for 1.0, 1.1, 1.2, 1.3 and 1.4 without a stop, every own check (162 min, exit 0); CI 13.6 min
      - +26.9 (1.0, 1.1), +22.7 (1.2), +26.7 (1.3, 1.4)
      - 0
      - +6.8, +9.3, +11.4, +6.7, +9.45
