@@ -39,7 +39,7 @@ include tools/scan_shift.mk
 include tools/reset_check.mk
 include tools/eco2.mk
 
-.PHONY: eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
+.PHONY: macros-1.5 finder-wire-delay finder-1.5 gate-picture rel15-src release-1.5-views release-views-1.5 release-1.5-checks signoff-1.5 release-1.5-signoff eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
 all: route
 
@@ -135,7 +135,7 @@ place: $(RESULTS)/3_place.odb
 
 # CLOCK TREE
 $(STAMPS)/cts: $(RESULTS)/3_place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts_pre.tcl flow/cts_post.tcl flow/clocks.tcl \
-  flow/scan_chains.tcl flow/scan_restitch.tcl FORCE
+  flow/scan_chains.tcl flow/scan_restitch.tcl $(EXTRA_CTS_FILES) FORCE
 	$(call stamp)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
@@ -180,13 +180,15 @@ ECO_VARIANT = eco
 ECO_DIR = $(ORFS_DIR)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
 ECO_RESULTS = $(BUILD)/eco-results
 
-$(STAMPS)/eco: $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).spef flow/eco.tcl $(FLOW_COMMON) FORCE
+ECO_SCRIPT ?= flow/eco.tcl
+
+$(STAMPS)/eco: $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).spef $(ECO_SCRIPT) $(FLOW_COMMON) FORCE
 	$(call stamp)
 
 $(ECO_DIR)/6_1_fill.odb: $(STAMPS)/eco
 	@mkdir -p $(@D)
 	ECO_OUT=$(abspath $(ECO_DIR)) ECO_SPEF=$(abspath $(VIEWS)/$(DESIGN).spef) \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco
+	  $(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=eco
 	@count=$$(grep -c '^violation type' $(ECO_DIR)/drc.rpt || true); \
 	if [ "$$count" != 0 ]; then \
 	  mv $@ $(ECO_DIR)/6_1_fill-failed.odb; \
@@ -195,6 +197,7 @@ $(ECO_DIR)/6_1_fill.odb: $(STAMPS)/eco
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_DIR)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	cp $(RESULTS)/scan_chains.json $(ECO_DIR)/
 	@mkdir -p $(@D)
 	cp $(NETLIST) $(@D)/1_synth.v
 	cp $(addprefix $(ECO_DIR)/6_final.,odb def gds v) $(@D)/
@@ -515,6 +518,27 @@ check-spare-inputs:
 	if python3 scripts/spare_finder.py --spares $(SPARE_CASES)/spares_used_good_list.tsv --gates $(SPARE_CASES)/spare_gates_good.tsv \
 	  > $(BUILD)/ci/bad_used_spare_gates.log 2>&1; then echo "spare_finder gave out a used spare"; exit 1; fi
 	grep -q "gate g_nand wants a NAND2, and all 1 free NAND2 spares of the list are taken" $(BUILD)/ci/bad_used_spare_gates.log
+	python3 scripts/spare_finder.py --spares $(SPARE_CASES)/spare_finder_slack_list.tsv --gates $(SPARE_CASES)/spare_finder_slack_gates.tsv \
+	  --slack $(SPARE_CASES)/spare_finder_slack_good.tsv --wire-ps-per-um 1.6 --setup-reserve-ps 10 \
+	  --out $(BUILD)/ci/spare_finder_slack_good.tsv > $(BUILD)/ci/spare_finder_slack_good.log || { cat $(BUILD)/ci/spare_finder_slack_good.log; exit 1; }
+	grep -qxF "$$(printf 'd_tight\tDLY\tspare_c01_dly_0\tc01\t10.000\t5.000\t1.500')" $(BUILD)/ci/spare_finder_slack_good.tsv
+	grep -q "worst estimated setup slack +85.2 ps at d_tight" $(BUILD)/ci/spare_finder_slack_good.log
+	if python3 scripts/spare_finder.py --spares $(SPARE_CASES)/spare_finder_slack_list.tsv --gates $(SPARE_CASES)/spare_finder_slack_gates.tsv \
+	  --slack $(SPARE_CASES)/spare_finder_slack_bad.tsv --wire-ps-per-um 1.6 --setup-reserve-ps 10 \
+	  > $(BUILD)/ci/bad_spare_finder_slack.log 2>&1; then echo "spare_finder gave out a spare that eats into the setup reserve"; exit 1; fi
+	grep -q "gate d_short wants a DLY that leaves the setup reserve of 10 ps, and none does: the nearest, spare_c02_dly_0 at 5.000 um, leaves -11.0 ps" \
+	  $(BUILD)/ci/bad_spare_finder_slack.log
+	grep -q "gate d_tight wants a DLY that leaves the setup reserve of 10 ps, and other DLY gates take the one that does" \
+	  $(BUILD)/ci/bad_spare_finder_slack.log
+	grep -q "spare_finder: FAIL: 2 of 4 gates found no spare" $(BUILD)/ci/bad_spare_finder_slack.log
+	if python3 scripts/spare_finder.py --spares $(SPARE_CASES)/spares_good_list.tsv --gates $(SPARE_CASES)/spare_gates_good.tsv \
+	  --slack $(SPARE_CASES)/spare_finder_slack_good.tsv --wire-ps-per-um 1.6 > $(BUILD)/ci/bad_spare_finder_slack_rows.log 2>&1; then \
+	  echo "spare_finder took a slack table of other gates"; exit 1; fi
+	grep -q "gate g_and has no row in $(SPARE_CASES)/spare_finder_slack_good.tsv" $(BUILD)/ci/bad_spare_finder_slack_rows.log
+	if python3 scripts/spare_finder.py --spares $(SPARE_CASES)/spare_finder_slack_list.tsv --gates $(SPARE_CASES)/spare_finder_slack_gates.tsv \
+	  --slack $(SPARE_CASES)/spare_finder_slack_good.tsv > $(BUILD)/ci/bad_spare_finder_wire.log 2>&1; then \
+	  echo "spare_finder weighed slack with no wire delay"; exit 1; fi
+	grep -q "needs --wire-ps-per-um" $(BUILD)/ci/bad_spare_finder_wire.log
 
 # RELEASE 1.4: SOURCES
 # Release 1.4 is release 1.3 with ECO 2, a metal-only change. Its patches in eco/eco2 apply after ECO 1's, to
@@ -765,6 +789,174 @@ eco2-arcs: eco2-views
 	  python3 scripts/lib_arcs.py 1.1=views/1.1/$(DESIGN)_$$corner.lib 1.3=views/1.3/$(DESIGN)_$$corner.lib \
 	    1.4=$(ECO2_VIEWS)/$(DESIGN)_$$corner.lib --ports $(ECO2_ARC_PORTS); done
 
+# RELEASE 1.5: SOURCES
+# Release 1.5 is a new layout of release 1.4's function with the macro clocks gated. Its patch in eco/eco3
+# applies after ECO 2's, to a copy of release 1.4's sources and documents; the bench is release 1.4's, unchanged.
+# A patch that no longer applies exactly stops the build.
+REL15_SRC = build/rel15/src
+REL15_PATCHES = eco/eco3/rtl.patch
+REL15_NEW_RTL = rtl/vrs_macro_clock_gate.sv
+
+$(STAMPS)/rel15-src: $(STAMPS)/eco2-src $(REL15_PATCHES) FORCE
+	$(call stamp)
+
+$(REL15_SRC)/applied: $(STAMPS)/rel15-src $(ECO2_SRC)/applied
+	rm -rf $(REL15_SRC)
+	mkdir -p $(REL15_SRC)
+	cp -r $(addprefix $(ECO2_SRC)/,rtl tb model tests doc) $(REL15_SRC)/
+	for patch in $(REL15_PATCHES); do patch -p1 -s -F0 -N -d $(REL15_SRC) < $$patch; done
+	touch $@
+
+rel15-src: $(REL15_SRC)/applied
+	@:
+
+# RELEASE 1.5: LAYOUT
+# The release lays out the patched RTL from synthesis on, in a build folder of its own, with its own flow
+# settings: its own clock tree stages, which place the spares and gate the macro clocks, and a larger hold
+# margin. The constraints are the 1.0 GHz part's. Any target of the flow runs for it as rel15-TARGET.
+REL15_BUILD = build/rel15
+REL15_RTL_FILES = $(sort $(addprefix $(REL15_SRC)/,$(RTL_FILES) $(REL15_NEW_RTL)))
+REL15_SIGNOFF_CONFIG = signoff/$(DESIGN)_1_5.toml
+REL15 = BUILD=$(REL15_BUILD) FLOW_CONFIG=flow/config_1_5.mk RTL_FILES="$(REL15_RTL_FILES)" \
+  SIGNOFF_CONFIG=$(REL15_SIGNOFF_CONFIG) RELEASE_VIEW_DIR=views/1.5 \
+  GRADE_FLOORPLAN_FILES="flow/pin_place_1100.tcl views/1.4/vrs_sampler.lef" ECO_SCRIPT=flow/eco_1_5.tcl \
+  EXTRA_CTS_FILES="flow/cts_pre_1_5.tcl flow/cts_post_1_5.tcl $(SPARE_PLAN) $(SPARE_KINDS)"
+
+rel15-%: rel15-src
+	$(MAKE) --no-print-directory $* $(REL15)
+
+# RELEASE 1.5: HOLD ECO
+# The routed layout gets one round of hold repair from the views' extraction, with the port budgets read
+# again on the routed tree (flow/eco_1_5.tcl), as the flow's ECO stage in a variant of its own. The release
+# is the patched layout; its views are written from it.
+REL15_ECO_VIEWS = $(BUILD)/eco-views
+REL15_ECO_VIEW_ARGS = VIEWS=$(REL15_ECO_VIEWS) VIEW_SOURCE=$(ECO_DIR) VIEW_VARIANT=$(ECO_VARIANT) \
+  VIEW_STAMP=$(STAMPS)/eco-views
+REL15_SPARE_LIST = $(REL15_ECO_VIEWS)/$(DESIGN)_spares.tsv
+
+$(REL15_SPARE_LIST): $(ECO_RESULTS)/6_final.gds scripts/spare_list.py $(SPARE_KINDS)
+	@mkdir -p $(@D)
+	$(CHECK_PYTHON) scripts/spare_list.py --def $(ECO_RESULTS)/6_final.def --kinds $(SPARE_KINDS) --out $@
+
+release-1.5-views: $(ECO_RESULTS)/6_final.gds $(REL15_SPARE_LIST)
+	$(MAKE) --no-print-directory views $(REL15_ECO_VIEW_ARGS)
+
+release-views-1.5: rel15-release-1.5-views
+	@mkdir -p views/1.5
+	cp $(addprefix $(REL15_BUILD)/eco-views/,$(RELEASE_VIEWS) $(DESIGN)_spares.tsv) views/1.5/
+
+# RELEASE 1.5: OWN CHECKS
+# Beside the checks of every release: the spare check against the plan, the floorplan and scan target
+# check, and global route from scratch.
+REL15_CONGESTION = $(BUILD)/congestion.log
+
+$(REL15_CONGESTION): $(ECO_RESULTS)/6_final.gds scripts/route_congestion.tcl
+	CONGESTION_ODB=$(ECO_RESULTS)/6_final.odb CONGESTION_REPORT=$(@D)/congestion.rpt \
+	  $(PNR_EXE) -threads $(NUM_CORES) -exit scripts/route_congestion.tcl > $@.tmp 2>&1 || { tail -5 $@.tmp; exit 1; }
+	@grep -q '^CONGESTION END' $@.tmp || { echo "the congestion report did not finish"; exit 1; }
+	mv $@.tmp $@
+
+release-1.5-checks: release-1.5-views $(FLOORPLAN_DEF) $(REL15_CONGESTION)
+	$(CHECK_PYTHON) scripts/check_spares.py --def $(ECO_RESULTS)/6_final.def --list $(REL15_SPARE_LIST) --plan $(SPARE_PLAN)
+	$(CHECK_PYTHON) scripts/check_floorplan.py --def $(ECO_RESULTS)/6_final.def --floorplan $(FLOORPLAN_DEF) \
+	  --settings flow/config.mk $(FLOW_CONFIG) --chains $(ECO_DIR)/scan_chains.json --spares $(REL15_SPARE_LIST)
+	@echo "congestion: $$(grep '^route_congestion:' $(REL15_CONGESTION))"
+
+signoff-1.5: rel15-src
+	$(MAKE) --no-print-directory rel15-release-1.5-views
+	$(MAKE) --no-print-directory rel15-release-1.5-signoff
+	$(MAKE) --no-print-directory rel15-release-1.5-checks
+	$(MAKE) --no-print-directory finder-wire-delay
+	$(MAKE) --no-print-directory finder-1.5
+	$(MAKE) --no-print-directory macros-1.5
+
+release-1.5-signoff:
+	$(call release_signoff,$(ECO_RESULTS),$(REL15_ECO_VIEWS),$(RTL_FILES),$(SYNTH_DIR)/stages,$(BUILD),$(SIGNOFF_CONFIG),$(DESIGN)-1.5)
+
+# SPARE FINDER: WIRE DELAY
+# The setup at SS that each of ECO 2's delay cells cost, release 1.3 against release 1.4 on each release's
+# sign-off extraction, fitted against the finder's distance. The fit gives the finder its wire delay per um
+# of detour and the delay cell's own delay.
+FINDER_DIR = build/finder
+FINDER_WIRE_PS_PER_UM = 1.615
+FINDER_DELAY_PS = 93.1
+# Single paths lost up to 52 ps more than the fit, so the finder keeps that much beside the 10 ps goal.
+FINDER_SETUP_RESERVE_PS = 60
+finder_def_rel13 = $(SPARES_RESULTS)/6_final.def
+finder_def_rel14 = $(ECO2_RESULTS)/6_final.def
+finder_def_rel15 = $(REL15_BUILD)/eco-results/6_final.def
+finder_spef_rel13 = build/signoff/$(DESIGN)-1.3/parasitics/SS.spef
+finder_spef_rel14 = build/signoff/$(DESIGN)-1.4/parasitics/SS.spef
+finder_spef_rel15 = build/signoff/$(DESIGN)-1.5/parasitics/SS.spef
+
+$(FINDER_DIR)/delay_endpoints.txt: $(ECO2_TABLE)
+	@mkdir -p $(@D)
+	awk -F'\t' '$$1 == "delay" && $$2 !~ /^spare_/ {print $$2 "/" $$3}' $< > $@
+
+$(FINDER_DIR)/paths_%_SS.tsv: $(FINDER_DIR)/delay_endpoints.txt scripts/spare_wire_delay.tcl constraints/func.sdc
+	WIRE_DEF=$(finder_def_$*) WIRE_SPEF=$(finder_spef_$*) WIRE_SDC=constraints/func.sdc WIRE_CORNER=SS WIRE_PINS=$< \
+	  WIRE_OUT=$@.tmp PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -threads 1 -exit scripts/spare_wire_delay.tcl \
+	  > $(@D)/paths_$*_SS.log 2>&1 || { tail -5 $(@D)/paths_$*_SS.log; exit 1; }
+	mv $@.tmp $@
+
+finder-wire-delay: $(FINDER_DIR)/paths_rel13_SS.tsv $(FINDER_DIR)/paths_rel14_SS.tsv scripts/spare_wire_delay.py
+	python3 scripts/spare_wire_delay.py --table $(ECO2_TABLE) --assignment $(ECO2_PLAN_DIR)/spares.tsv \
+	  --before $(FINDER_DIR)/paths_rel13_SS.tsv --after $(FINDER_DIR)/paths_rel14_SS.tsv --before-def $(finder_def_rel13) \
+	  --after-def $(finder_def_rel14) --out $(FINDER_DIR)/wire_delay.tsv | tee $(FINDER_DIR)/wire_delay.log | tail -5
+
+# SPARE FINDER ON RELEASE 1.5
+# ECO 2's 30 delay cells, placed at their endpoints' registers in release 1.5 and weighed by each endpoint's
+# setup slack at SS there, given release 1.5's spares.
+$(FINDER_DIR)/rel15_gates.tsv: $(FINDER_DIR)/paths_rel15_SS.tsv scripts/delay_targets.py
+	python3 scripts/delay_targets.py --endpoints $(FINDER_DIR)/delay_endpoints.txt --paths $< --def $(finder_def_rel15) \
+	  --delay-ps $(FINDER_DELAY_PS) --gates $@ --slack $(FINDER_DIR)/rel15_slack.tsv
+
+finder-1.5: $(FINDER_DIR)/rel15_gates.tsv
+	python3 scripts/spare_finder.py --spares views/1.5/$(DESIGN)_spares.tsv --gates $< --slack $(FINDER_DIR)/rel15_slack.tsv \
+	  --wire-ps-per-um $(FINDER_WIRE_PS_PER_UM) --setup-reserve-ps $(FINDER_SETUP_RESERVE_PS) \
+	  --out $(FINDER_DIR)/rel15_spares.tsv | tee $(FINDER_DIR)/rel15_finder.log | tail -3
+
+# MACRO CLOCKS AND PINS BESIDE RELEASE 1.4
+# Each macro clock pin's arrival, offset against the registers and slew (the closure report), and the worst
+# setup and hold at each macro's input pins, at every corner on each release's sign-off extraction.
+MACRO_DIR = build/rel15/macros
+macro_def_rel14 = $(ECO2_RESULTS)/6_final.def
+macro_def_rel15 = $(REL15_BUILD)/eco-results/6_final.def
+macro_spef_rel14 = build/signoff/$(DESIGN)-1.4/parasitics
+macro_spef_rel15 = build/signoff/$(DESIGN)-1.5/parasitics
+MACRO_TABLES = $(foreach release,rel14 rel15,$(foreach corner,SS TT FF,$(MACRO_DIR)/$(release)/slack_$(corner).tsv \
+  $(MACRO_DIR)/$(release)/clocks_$(corner).log))
+
+$(MACRO_DIR)/pins.txt:
+	@mkdir -p $(@D)
+	for group in e w; do for bank in 0 1 2 3; do \
+	  for pin in ce_in we_in $$(seq -f 'addr_in[%g]' 0 7) $$(seq -f 'wd_in[%g]' 0 31); do \
+	    echo "u_path.u_group_$$group.g_bank[$$bank].u_bank.u_mem/$$pin"; done; done; done > $@.tmp
+	for half in hi lo; do \
+	  for pin in ren_in wen_in $$(seq -f 'raddr_in[%g]' 0 6) $$(seq -f 'waddr_in[%g]' 0 6) $$(seq -f 'wdata_in[%g]' 0 63); do \
+	    echo "u_ray_queue.u_regfile_$$half.u_mem/$$pin"; done; done >> $@.tmp
+	mv $@.tmp $@
+
+$(MACRO_DIR)/%.tsv: $(MACRO_DIR)/pins.txt scripts/endpoint_slack.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	SLACK_DEF=$(macro_def_$(*D)) SLACK_SPEF=$(macro_spef_$(*D))/$(subst slack_,,$(*F)).spef SLACK_SDC=constraints/func.sdc \
+	  SLACK_CORNER=$(subst slack_,,$(*F)) SLACK_PINS=$< SLACK_OUT=$@.tmp PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/endpoint_slack.tcl > $(@:.tsv=.log) 2>&1 \
+	  || { tail -5 $(@:.tsv=.log); exit 1; }
+	@grep -q '^ENDPOINT SLACK END' $(@:.tsv=.log) || { echo "$*: the report did not finish"; exit 1; }
+	mv $@.tmp $@
+
+$(MACRO_DIR)/%.log: scripts/closure_report.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	CLOSURE_DEF=$(macro_def_$(*D)) CLOSURE_SPEF=$(macro_spef_$(*D))/$(subst clocks_,,$(*F)).spef CLOSURE_SDC=constraints/func.sdc \
+	  CLOSURE_MODE=func CLOSURE_CORNER=$(subst clocks_,,$(*F)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/closure_report.tcl > $@.tmp 2>&1 || { tail -5 $@.tmp; exit 1; }
+	@grep -q '^CLOSURE END' $@.tmp || { echo "$*: the report did not finish"; exit 1; }
+	mv $@.tmp $@
+
+macros-1.5: $(MACRO_TABLES) scripts/macro_slack.py
+	python3 scripts/macro_slack.py --release 1.4 $(MACRO_DIR)/rel14 --release 1.5 $(MACRO_DIR)/rel15 | tee $(MACRO_DIR)/macros.txt
+
 # THE 1.1 GHZ GRADE
 # The grade lays out release 1.1's patched RTL again at 0.909 ns, in a build folder of its own, with its own
 # flow settings, constraints and sign-off configuration. Any target of the flow runs for it as g1100-TARGET.
@@ -964,6 +1156,17 @@ $(PICTURE_DIR)/layout_vt.png: $(RESULTS)/6_final.gds scripts/vt_picture.tcl
 
 pictures: $(BUILD)/pictures/placed.png $(PICTURE_DIR)/layout_units.png $(PICTURE_DIR)/layout_routed.png $(PICTURE_DIR)/layout_vt.png
 
+# The picture marks the macro clock gates and the spares of release 1.5's layout, whole and over bank group W.
+$(PICTURE_DIR)/layout_gates.png: $(ECO_RESULTS)/6_final.gds scripts/gate_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(abspath $(ECO_RESULTS)/6_final.def) \
+	  PICTURE_OUT=$(abspath $(@:.png=_rgb.png)) PICTURE_DETAIL_OUT=$(abspath $(@:.png=_detail_rgb.png)) \
+	  $(OPENROAD) -no_init -exit scripts/gate_picture.tcl
+	magick $(@:.png=_rgb.png) +dither -colors 64 PNG8:$@
+	magick $(@:.png=_detail_rgb.png) +dither -colors 64 PNG8:$(@:.png=_detail.png)
+
+gate-picture: $(PICTURE_DIR)/layout_gates.png
+
 # CI: SYNTHESIS TO GLOBAL PLACEMENT
 CI_DIR = $(BUILD)/ci
 
@@ -1025,6 +1228,12 @@ check-bad-inputs:
 	  --branches $(BUILD)/ci/eco2-cases/route_branches.txt --log $(BUILD)/ci/eco2-cases/route_bad_route.txt > $(BUILD)/ci/bad_route.log 2>&1; \
 	  then echo "route_violations passed a violation on a changed net"; exit 1; fi
 	grep -q "FAIL: 1 violations on changed nets" $(BUILD)/ci/bad_route.log
+	python3 scripts/power_plan.py tests/cases/power/good --netlist tests/cases/power/good.v --out $(BUILD)/ci/power-good \
+	  > $(BUILD)/ci/power_good.log
+	if python3 scripts/power_plan.py tests/cases/power/good --netlist tests/cases/power/good.v \
+	  --activity tests/cases/power/garbled_activity.tcl --out $(BUILD)/ci/power-garbled > $(BUILD)/ci/bad_power.log 2>&1; \
+	  then echo "power_plan passed a garbled activity file"; exit 1; fi
+	grep -q "garbled_activity.tcl:24: cannot read activity line" $(BUILD)/ci/bad_power.log
 
 ci:
 	python3 -m pytest -p no:cacheprovider -q model/test_model.py
@@ -1033,6 +1242,8 @@ ci:
 	signoff run $(ECO1_SIGNOFF_CONFIG) --only design,bench,coverage -j $(NUM_CORES) --out $(BUILD)/ci/signoff-function-1.1
 	$(MAKE) --no-print-directory eco2-src
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only design,bench,coverage -j $(NUM_CORES) --out $(BUILD)/ci/signoff-function-1.4
+	$(MAKE) --no-print-directory rel15-src
+	signoff run $(REL15_SIGNOFF_CONFIG) --only design,bench,coverage -j $(NUM_CORES) --out $(BUILD)/ci/signoff-function-1.5
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory g1100-ci-flow
@@ -1068,6 +1279,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1.2
 	$(MAKE) --no-print-directory signoff-1.3
 	$(MAKE) --no-print-directory signoff-1.4
+	$(MAKE) --no-print-directory signoff-1.5
 
 signoff-1.0: views
 	$(call release_signoff,$(RESULTS),$(VIEWS),$(RTL_FILES),$(SYNTH_DIR)/stages,$(BUILD),$(SIGNOFF_CONFIG),$(DESIGN))
