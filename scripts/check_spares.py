@@ -35,7 +35,7 @@ def is_used(row):
     return row["use"] == "used"
 
 
-def check_list(report, spares, ties, plan, prefix, tie_kinds):
+def check_list(report, spares, ties, plan, prefix, tie_kinds, clock_port):
     marked = spares[0]["use"] is not None
     for row in spares + ties:
         if not row["instance"].startswith(prefix):
@@ -103,7 +103,8 @@ def check_list(report, spares, ties, plan, prefix, tie_kinds):
             report.fail("counts", f"cluster {cluster} lists {listed[(cluster, kind)]} {kind} spares, the plan "
                                   f"{planned.get((cluster, kind), 0)}")
 
-    # Clock nets: a kind is clocked where the plan gives it one
+    # Clock nets: a kind is clocked where the plan gives it one. A plan made before the clock tree names the
+    # clock port, and any leaf of that clock serves; the layout check holds the leaf to its rules.
     clocked = {row["kind"] for row in plan if row["clock_net"] != "-"}
     plan_clock = {(row["cluster"], row["kind"]): row["clock_net"] for row in plan}
     for row in plan:
@@ -118,7 +119,7 @@ def check_list(report, spares, ties, plan, prefix, tie_kinds):
         elif row["kind"] not in clocked and row["clock_net"] != "-":
             report.fail("list", f"{row['line']}: {row['instance']} names clock net {row['clock_net']}, "
                                 f"but {row['kind']} takes none")
-        elif wanted not in (None, row["clock_net"]):
+        elif wanted not in (None, clock_port, row["clock_net"]):
             report.fail("counts", f"{row['line']}: {row['instance']} is on clock net {row['clock_net']}, the plan "
                                   f"puts {row['kind']} in {row['cluster']} on {wanted}")
 
@@ -583,7 +584,7 @@ def main():
         stop(f"{args.list} lists no spares")
 
     report = Report()
-    plan_masters = check_list(report, spares, ties, plan, args.prefix, tie_kinds)
+    plan_masters = check_list(report, spares, ties, plan, args.prefix, tie_kinds, args.clock_port)
     if previous is not None:
         check_previous(report, rows, previous)
     if not args.list_only:

@@ -25,8 +25,11 @@ foreach category [$block getMarkerCategories] { odb::dbMarkerCategory_destroy $c
 # A report left from an earlier run must not be read as this one's.
 file delete -force $::env(CONGESTION_REPORT)
 
-# The flow's own layers and rounds; no timing, so that every layout is routed alike.
+# The flow's own layers and rounds; no timing, so that every layout is routed alike. A database from the
+# flow's routing stage keeps that stage's 25% layer adjustments, which the router would apply again, and one
+# written from a DEF keeps none, so the adjustments are set here.
 set_routing_layers -signal M2-M7
+set_global_routing_layer_adjustment M2-M7 0
 global_route -congestion_report_file $::env(CONGESTION_REPORT) -congestion_iterations 30 -critical_nets_percentage 0 -verbose \
   -allow_congestion
 
