@@ -20,38 +20,53 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # SPARE FLOPS
-# Each spare flop was a sink of the register tree. One whose leaf also clocks a clock gate moves to the
-# nearest leaf of clk that clocks registers alone, since a metal change can add no buffer later and the
-# spare check takes only such leaves.
-proc vrs_pure_leaf {net} {
+# Each spare flop was a sink of the register tree. One whose leaf also clocks a clock gate, or clocks no
+# register but spares, moves to the nearest leaf of its clock that clocks registers alone, since a metal
+# change can add no buffer later and the spare check takes only such leaves. A leaf left with no sink goes.
+proc vrs_register_leaf {net} {
+  set registers 0
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm isOutputSignal]} continue
-    if {![[[$iterm getInst] getMaster] isSequential] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      return 0
-    }
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} { return 0 }
+    if {![string match spare_* [$inst getName]]} { incr registers }
   }
-  return 1
+  expr {$registers > 0}
 }
 set moved 0
+set emptied {}
 foreach spare $::vrs_spare_flops {
   set clock [$spare findITerm CLK]
   set net [$clock getNet]
-  if {$net ne "NULL" && [vrs_clock_root $net] eq "clk" && [vrs_pure_leaf $net]} continue
+  set root [vrs_clock_root $net]
+  if {$root eq ""} { error "spares: [$spare getName] is not clocked from a port" }
+  if {[vrs_register_leaf $net]} continue
   lassign [$spare getLocation] x y
   set best ""
-  foreach leaf [dict get $leaves clk] {
+  foreach leaf [dict get $leaves $root] {
     lassign $leaf leaf_net leaf_x leaf_y
-    if {![vrs_pure_leaf $leaf_net]} continue
+    if {![vrs_register_leaf $leaf_net]} continue
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} { set best $leaf_net; set best_distance $distance }
   }
-  if {$best eq ""} { error "spares: no leaf of clk clocks registers alone" }
+  if {$best eq ""} { error "spares: no leaf of $root clocks registers alone" }
   $clock disconnect
   $clock connect $best
   incr moved
-  puts [format "spares: %s moves to leaf %s" [$spare getName] [$best getName]]
+  dict set emptied [$net getName] $net
+  puts [format "spares: %s moves from %s to %s, %.1f um away" [$spare getName] [$net getName] [$best getName] \
+    [vrs_um $best_distance]]
 }
-puts "spares: $moved of [llength $::vrs_spare_flops] spare flops moved to a leaf that clocks registers alone"
+set removed 0
+dict for {name net} $emptied {
+  if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+  set buffer [[$net getFirstOutput] getInst]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  set leaves [dict map {root entries} $leaves {lsearch -all -inline -not -index 0 $entries $net}]
+  incr removed
+}
+puts "spares: $moved of [llength $::vrs_spare_flops] spare flops moved to a leaf of registers, $removed emptied leaves removed"
 foreach spare $::vrs_spare_flops { $spare setDoNotTouch 1 }
 
 # MACRO CLOCK GATES

@@ -52,11 +52,11 @@ foreach inst [concat [vrs_macros $::vrs_bank_master] [vrs_macros $::vrs_queue_ma
 puts "cts: [llength $::vrs_macro_clocks] macro clock gates held off the tree and moved beside their pins"
 
 # SPARES
-# Release 1.3's spare plan: each cluster's centre and its count of each kind. Each spare gets a tie cell of
-# its own, and both start at the centre on a small grid, from where the legalizer takes them to free sites.
-# Inputs go to the spare's own tie cell, so that a metal change can cut them; outputs stay open. A spare
-# flop's clock pin joins the clock's port net, so that the tree builder takes it as a sink of the register
-# tree; the stage after the tree moves it to an ungated leaf if its cluster also holds a clock gate.
+# Release 1.3's spare plan, with each spare flop on its clock's port net: each cluster's centre and its count
+# of each kind. Each spare gets a tie cell of its own, and both start at the centre on a small grid, from
+# where the legalizer takes them to free sites. Inputs go to the spare's own tie cell, so that a metal change
+# can cut them; outputs stay open. A spare flop's clock pin joins the port's net, so that the tree builder
+# takes it as a sink of the register tree; the stage after the tree keeps it on a leaf of registers.
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} { error "spares: [$inst getName] is already in the layout" }
 }
@@ -94,17 +94,18 @@ foreach line [split [read $plan_file] "\n"] {
     }
     lappend ::vrs_spares $spare
     lappend ::vrs_spare_ties $tie
-    if {$kind eq "DFF"} { lappend ::vrs_spare_flops $spare }
+    if {$kind eq "DFF"} { lappend ::vrs_spare_flops [list $spare $clock_net] }
   }
 }
 close $plan_file
-set clock_port [$block findBTerm clk]
-if {$clock_port eq "NULL"} { error "spares: no clk port" }
-set clock_net [$clock_port getNet]
-foreach spare $::vrs_spare_flops {
-  [$spare findITerm CLK] connect $clock_net
+foreach entry $::vrs_spare_flops {
+  lassign $entry spare port_name
+  set port [$block findBTerm $port_name]
+  if {$port eq "NULL"} { error "spares: the plan clocks [$spare getName] from $port_name, which is no port" }
+  [$spare findITerm CLK] connect [$port getNet]
 }
-puts "spares: [llength $::vrs_spares] spares, [llength $::vrs_spare_flops] of them flops on [$clock_net getName],\
+set ::vrs_spare_flops [lmap entry $::vrs_spare_flops {lindex $entry 0}]
+puts "spares: [llength $::vrs_spares] spares, [llength $::vrs_spare_flops] of them flops on their port's net,\
   and [llength $::vrs_spare_ties] tie cells created"
 
 # The gates, spares and ties take free sites; the spares and ties keep their places from here on, and

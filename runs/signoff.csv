@@ -71,6 +71,24 @@ vrs_sampler-1.4,setup_slack_ns,0.026726
 vrs_sampler-1.4,synth_cells,45261
 vrs_sampler-1.4,timed_endpoints,41300
 vrs_sampler-1.4,wire_length_um,336125
+vrs_sampler-1.5,bench_cycles,17411
+vrs_sampler-1.5,bench_lane_occupancy,0.9326
+vrs_sampler-1.5,bench_samples_per_cycle,1
+vrs_sampler-1.5,cell_area_um2,7870.87
+vrs_sampler-1.5,core_area_um2,20729.4
+vrs_sampler-1.5,die_area_um2,22296.4
+vrs_sampler-1.5,excepted_endpoints,2362
+vrs_sampler-1.5,exceptions,18
+vrs_sampler-1.5,hold_slack_ns,0.012026
+vrs_sampler-1.5,lane_occupancy,0.9326
+vrs_sampler-1.5,max_delays_ns,1
+vrs_sampler-1.5,multicycles,7
+vrs_sampler-1.5,period_ns,1
+vrs_sampler-1.5,power_mw,51.2152
+vrs_sampler-1.5,setup_slack_ns,0.025543
+vrs_sampler-1.5,synth_cells,45140
+vrs_sampler-1.5,timed_endpoints,41322
+vrs_sampler-1.5,wire_length_um,326356
 vrs_sampler_1100,bench_cycles,17400
 vrs_sampler_1100,bench_lane_occupancy,0.9326
 vrs_sampler_1100,bench_samples_per_cycle,1

@@ -1,3 +1,22 @@
+diff -ruN a/doc/interface.rst b/doc/interface.rst
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -664,3 +664,15 @@
+ chain. ASAP7 scan flops have only an inverted output, so the value shifted
+ out may be the complement of the value shifted in, depending on each chain's
+ length; the chain list in the build gives the polarity of each chain.
++
++Power
++-----
++
++On the sustained workload (10,515 samples in 17,411 ``clk`` cycles at
++1.0 GHz) the block takes 51.2 mW at TT and 49.5 mW at SS. Of this, 40.0 mW
++is in the ten macros, including the 2 mW for each macro that the
++specification adds. Each macro clock is gated inside the block by the
++enable that the macro samples (specification, Macro clock gates), so an
++idle bank or register file draws only its leakage and that fixed share. The
++macro figures rest on the kit's typical-only macro views and are estimates.
++Nothing at the ports changes with the gates.
 diff -ruN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
