@@ -39,7 +39,7 @@ include tools/scan_shift.mk
 include tools/reset_check.mk
 include tools/eco2.mk
 
-.PHONY: spare-plan-1.5 macros-1.5 finder-wire-delay finder-1.5 gate-picture rel15-src release-1.5-views release-views-1.5 release-1.5-checks signoff-1.5 release-1.5-signoff eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
+.PHONY: power-plan spare-plan-1.5 macros-1.5 finder-wire-delay finder-1.5 gate-picture rel15-src release-1.5-views release-views-1.5 release-1.5-checks signoff-1.5 release-1.5-signoff eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
 all: route
 
@@ -883,6 +883,8 @@ signoff-1.5: rel15-src
 	$(MAKE) --no-print-directory finder-wire-delay
 	$(MAKE) --no-print-directory finder-1.5
 	$(MAKE) --no-print-directory macros-1.5
+	$(MAKE) --no-print-directory power-plan
+	$(MAKE) --no-print-directory rel15-gate-picture
 
 release-1.5-signoff:
 	$(call release_signoff,$(ECO_RESULTS),$(REL15_ECO_VIEWS),$(RTL_FILES),$(SYNTH_DIR)/stages,$(BUILD),$(SIGNOFF_CONFIG),$(DESIGN)-1.5)
@@ -932,6 +934,16 @@ finder-1.5: $(FINDER_DIR)/rel15_gates.tsv
 	  --out $(FINDER_DIR)/rel15_spares.tsv > $(FINDER_DIR)/rel15_finder.log 2>&1 \
 	  || grep -q '^spare_finder: FAIL: [0-9]* of 30 gates found no spare$$' $(FINDER_DIR)/rel15_finder.log
 	grep '^spare_finder:' $(FINDER_DIR)/rel15_finder.log
+
+# POWER PLAN
+# Release 1.4's power by group, macro and macro clock pin with each measure's estimate, and release 1.5's
+# measured the same way, from each release's sign-off folder.
+power-plan:
+	@mkdir -p build/power-plan
+	for release in 1.4=$(ECO2_RESULTS) 1.5=$(REL15_BUILD)/eco-results; do name=$(DESIGN)-$${release%%=*}; \
+	  python3 scripts/power_plan.py build/signoff/$$name --netlist $${release#*=}/6_final.v --out build/power-plan/$$name \
+	    > build/power-plan/$$name.txt || { cat build/power-plan/$$name.txt; exit 1; }; \
+	  sed -n '/^Summary/,$$p' build/power-plan/$$name.txt; done
 
 # MACRO CLOCKS AND PINS BESIDE RELEASE 1.4
 # Each macro clock pin's arrival, offset against the registers and slew (the closure report), and the worst

@@ -7,12 +7,12 @@ second set of cases (S) came from a later reading of the plan, and a third
 (C) from a review of the changes made to the architecture since, read from
 the requirements, the plan and the specification alone. A fourth set (G)
 covers the 1.1 GHz grade of release 1.1 (specification, The 1.1 GHz
-grade), a fifth (P) the spare cells of release 1.3, and a sixth (E) the
-metal-only ECO of release 1.4 (interface, Flow control levels). Each finding
-that
-held is listed with its failing case, its severity, the fix now in the
-specification, and the testbench run or flow run that covers it. Testbench
-runs are named by their ``+test`` argument.
+grade), a fifth (P) the spare cells of release 1.3, a sixth (E) the
+metal-only ECO of release 1.4 (interface, Flow control levels), and a
+seventh (L) the gated macro clocks of release 1.5 (specification, Macro
+clock gates). Each finding that held is listed with its failing case, its
+severity, the fix now in the specification, and the testbench run or flow
+run that covers it. Testbench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -416,3 +416,65 @@ runs are named by their ``+test`` argument.
        mode), and a goal holds ``hold_slack_ns`` at 0.0093 or more.
      - sign-off goals (``hold_slack_ns``); ``make eco2-slack`` (setup at SS
        and hold at FF on each changed path, run 025)
+   * - L1
+     - The design's clock gate wrapper holds an ICGx1, which drives the
+       25 fF macro clock pin with an edge of about 290 ps at SS, beyond
+       the 227 ps that the macro's tables cover, and adds about 72 ps at
+       FF, where the macros meet their 50 ps of hold only because their
+       clocks lead the registers.
+     - high
+     - The macros take ``vrs_macro_clock_gate``, an ICGx5, which stands
+       beside the clock pin in the pin channel and takes the place of the
+       macro clock buffer on the net that feeds the nearest leaf buffer.
+       Each gate climbs at most two levels for hold, and the climb counts
+       its delay.
+     - ``make macros-1.5`` (run 028): worst macro clock slew 55.2 ps at
+       SS, 37.6 at TT, 28.4 at FF; worst hold at the macro pins +14.6 ps
+       at FF (1.4: +11.8); sign-off electrical and slack
+   * - L2
+     - A bounded climb or a gate in the shared clock-tree stages would move
+       the macro taps of releases 1.0 to 1.4, and of the 1.1 GHz grade,
+       which takes the 1.0 GHz part's settings.
+     - high
+     - Release 1.5 has its own settings file (``flow/config_1_5.mk``),
+       clock-tree stages and hold round, and the shared stages, settings
+       and their stamps are unchanged.
+     - ``make signoff`` from a clean checkout (run 029): every earlier
+       release's final DEF equal to the released one
+   * - L3
+     - Spares placed after routing, with no hold repair after them, took a
+       port register's hold from +13.0 to +6.7 ps in release 1.3; and a
+       new layout at the flow's margin signs off near +6.8 ps, since the
+       flow counts the port budgets from a register chosen on the
+       placement estimate.
+     - high
+     - The spares go in before the tree, with their flops as sinks of the
+       register tree, and a hold round on the routed layout reads the
+       constraints again on the extraction and raises every end to 12 ps.
+       A goal holds ``hold_slack_ns`` at 0.0093 or more.
+     - sign-off slack and goals (+12.0 ps at FF, run 028); the first
+       layout, with a 15 ps margin in the flow and no round, left +5.7 ps
+   * - L4
+     - A gate whose enable is a cycle late stops the macro clock on the
+       edge where the macro first samples its enable high, and the bench
+       may not reach inside the design to see it; on the flat netlist only
+       the samples show it.
+     - high
+     - Each macro wrapper asserts at every falling edge that its gated
+       clock is high when the macro sampled its enable high on the rising
+       edge before (``mem_clock_open``, ``read_clock_open``,
+       ``write_clock_open``), beside the bank's read-and-write assertion.
+     - ``workload`` and the other bench runs on the RTL; the faults
+       ``bank_gate_enable_late`` and ``regfile_read_gate_enable_late``
+       fail the workload (sign-off faults, 2 of 2)
+   * - L5
+     - The spare flops must sit on ungated leaves of registers, and the
+       macro taps must climb only ungated nets, or a metal change inherits
+       a gated clock or a leaf with no register.
+     - medium
+     - After the tree, a spare flop on a leaf that also clocks a gate, or
+       only spares, moves to the nearest leaf of registers, and a leaf left
+       empty goes; a gate climbs only nets that come from the port ungated.
+       Release 1.5 gates no register, so every other leaf stays ungated.
+     - ``make signoff-1.5``: the spare check (38 spare flops on register
+       leaves, 4 moved 35 to 48 um, run 028) and the clock tree stage's log

@@ -277,6 +277,62 @@ The 1.1 GHz grade (release 1.2) has no spare cells and keeps the
 four-word levels. A chip on the grade that adds the register stages needs
 a new layout of the grade with the second ECO patch.
 
+Release 1.5: gated macro clocks
+-------------------------------
+
+Release 1.5 is the 1.0 GHz part that the chip takes from here on. It is
+release 1.4's function, with the same ports, pins, outline and cycle count,
+laid out anew with a clock gate on each of the twelve macro clock pins
+(specification, Macro clock gates; run 028). The 1.1 GHz grade (release
+1.2) is unchanged, and a chip on the grade keeps its power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5 against release 1.4
+   * - LEF abstract
+     - equal, byte for byte, so pins, pin order, outline and obstructions
+       are release 1.4's
+   * - power at the workload
+     - 51.22 mW at TT (65.37), 49.54 mW at SS (63.60); 40.02 mW of it in
+       the macros (53.61), leakage 1.35 mW at TT and 1.81 mW at SS
+   * - static drop
+     - 1.20% at TT (2.15%), 1.47% at SS (2.48%)
+   * - setup at SS inside the block
+     - +25.5 ps (+26.7)
+   * - hold at FF inside the block
+     - +12.0 ps (+9.45)
+   * - Liberty views
+     - without ECO 2's delay cells the input arcs return to release 1.3's
+       kind: at SS the worst ``ray_data`` bit needs 173.7 ps of hold and
+       -50.5 ps of setup (1.4: 200.3 and 206.7), ``ray_eob`` 144.6 and
+       -62.7 (-27.9 and 150.1), ``smp_ready`` 189.2 and -115.5 (141.6 and
+       -52.0); the other inputs' hold arcs move by -24.9 ps (``ray_eop``)
+       to +3.1 ps (``ray_valid``)
+   * - netlist, GDS, SPEF, SDCs
+     - new; 16 scan chains as before (15 of 659 or 660 ``clk`` flops, one
+       of 61 ``hclk`` flops)
+   * - spare cells
+     - 807 spares and 807 tie cells as in release 1.3's plan, all free,
+       listed in ``views/1.5/vrs_sampler_spares.tsv``
+
+The power saving rests on the kit's macro views, which charge 1.345 pJ on
+each edge of a macro clock pin whatever its enable. Release 1.5 stops the
+edges on which a macro is disabled, 22% of a bank's and 82% of a register
+file's on the workload. A compiled SRAM whose clock energy follows its
+enable spends little on those edges in any case. If such a memory spends a
+share r of an enabled edge's clock energy on a disabled one, the gates save
+13.6 r mW: release 1.5 stays at about 51.2 mW, since its macros see only
+enabled edges, and release 1.4 would take about 51.7 + 13.6 r mW. For a
+memory that spends nothing on a disabled edge, the gates save only the
+pin's own few microwatts. Every macro figure here rests on the views'
+typical corner and is an estimate.
+
+A chip built with release 1.4 takes release 1.5 by swapping the netlist,
+GDS, SPEF and Liberty views; the abstract is the same, and every mask
+changes.
+
 Views
 -----
 

@@ -118,5 +118,26 @@ and release 1.5 keeps the flow's own Vt choice.
 Measured savings
 ----------------
 
-The record of release 1.5 gives the measured figure beside each estimate,
-from the same script on release 1.5's sign-off folder.
+Release 1.5 takes 51.22 mW at TT on the workload (run 028), 14.15 mW less
+than release 1.4. ``make power-plan`` measures it as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Estimate, mW
+     - Measured, mW
+   * - bank clock pins, 8
+     - 4.76
+     - 4.76 (2.690 to 2.095 each)
+   * - register file clock pins, 4
+     - 8.87
+     - 8.86 (2.691 to 0.475 each)
+   * - clock tree, with the gates in place of the macro clock buffers
+     - not estimated
+     - 0.43 (2.869 to 2.438)
+   * - the new layout's logic and wires
+     - not estimated
+     - 0.10 net of the gates and hold buffers
+
+The gates themselves take 3 to 12 uW each.

@@ -375,3 +375,14 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 0
      - 48,955, 49,003, 51,423, 50,617, 50,617
      - 7,731, 7,734, 7,971, 7,865, 7,865
+   * - 028
+     - ebcf463, release 1.5
+     - 7
+     - three layouts of release 1.4's function with gated macro clocks; sign-off of the third: PASS at 51.22 mW at TT (1.4: 65.37), every own check
+     - +25.5 (first +34.3, second +22.6)
+     - 0
+     - +12.0 (first +5.7, with the hold round +14.5; second +14.6)
+     - 0 from scratch at 0%; 45 at 25% (1.4: 2); the flow's global route 108 tracks
+     - 0
+     - 50,815
+     - 7,871
