@@ -39,7 +39,7 @@ include tools/scan_shift.mk
 include tools/reset_check.mk
 include tools/eco2.mk
 
-.PHONY: power-plan spare-plan-1.5 macros-1.5 finder-wire-delay finder-1.5 gate-picture rel15-src release-1.5-views release-views-1.5 release-1.5-checks signoff-1.5 release-1.5-signoff eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
+.PHONY: release-1.5-view-check power-plan spare-plan-1.5 macros-1.5 finder-wire-delay finder-1.5 gate-picture rel15-src release-1.5-views release-views-1.5 release-1.5-checks signoff-1.5 release-1.5-signoff eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
 all: route
 
@@ -854,6 +854,11 @@ $(REL15_SPARE_LIST): $(ECO_RESULTS)/6_final.gds scripts/spare_list.py $(SPARE_KI
 release-1.5-views: $(ECO_RESULTS)/6_final.gds $(REL15_SPARE_LIST)
 	$(MAKE) --no-print-directory views $(REL15_ECO_VIEW_ARGS)
 
+# The context reads release 1.5's views back and compares every port's slack with the block's own.
+release-1.5-view-check: release-1.5-views
+	$(MAKE) --no-print-directory view-check $(REL15_ECO_VIEW_ARGS) VIEW_CHECK_DEF=$(ECO_RESULTS)/6_final.def \
+	  VIEW_CHECK_DIR=$(BUILD)/view-check
+
 release-views-1.5: rel15-release-1.5-views
 	@mkdir -p views/1.5
 	cp $(addprefix $(REL15_BUILD)/eco-views/,$(RELEASE_VIEWS) $(DESIGN)_spares.tsv) views/1.5/
@@ -885,6 +890,7 @@ signoff-1.5: rel15-src
 	$(MAKE) --no-print-directory macros-1.5
 	$(MAKE) --no-print-directory power-plan
 	$(MAKE) --no-print-directory rel15-gate-picture
+	$(MAKE) --no-print-directory rel15-release-1.5-view-check
 
 release-1.5-signoff:
 	$(call release_signoff,$(ECO_RESULTS),$(REL15_ECO_VIEWS),$(RTL_FILES),$(SYNTH_DIR)/stages,$(BUILD),$(SIGNOFF_CONFIG),$(DESIGN)-1.5)
