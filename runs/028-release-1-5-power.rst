@@ -42,7 +42,9 @@ more:
   4.4 um from the pin after legalizing);
 - the 807 spares of release 1.3's plan and their tie cells go in before
   the tree, with the 38 spare flops on the ``clk`` port net, so that the
-  tree builder takes them as sinks and hold repair runs with them;
+  tree builder takes them as sinks and hold repair runs with them. The
+  plan was sized to release 1.1's 49,003 cells; release 1.5 has 49,050
+  beside the spares (1.65%), so the counts stay;
 - after the tree, each macro's gates take the net that feeds the nearest
   leaf buffer, where the shared stage put a macro clock buffer, and climb
   at most two levels for hold at the macro pins, only on nets that come
