@@ -324,9 +324,12 @@ What failed or was not checked
   register files. Routed from scratch at that adjustment, release 1.5 has
   45 overflowed edges where release 1.4 has 2; at 0%, the adjustment with
   which releases 1.3 and 1.4 were checked, both have none. Detailed routing
-  ends with no violation. The cause was not found: the hold buffers are
-  ruled out, and the spare clusters next to those macros (c06, c09, c18,
-  c21), which now take their places before routing, were not tested.
+  ends with no violation. The cause was not found. The hold buffers are
+  ruled out, and so are the spares: a probe of the same flow with no
+  spares (``make rel15-route REL15_BUILD=build/rel15-probe`` with a plan
+  of no rows) ended its global route with 102 overflowed tracks, 93 on M6.
+  The 1.1 GHz grade's flow ended with 42. The gates beside the macro pins
+  and the new netlist's placement were not tested apart.
 - The first sign-off's ``--record`` rows were from the second layout and
   were replaced by the third's.
 - The finder's new assignment of release 1.4's case is an estimate; no
