@@ -328,8 +328,11 @@ What failed or was not checked
   ruled out, and so are the spares: a probe of the same flow with no
   spares (``make rel15-route REL15_BUILD=build/rel15-probe`` with a plan
   of no rows) ended its global route with 102 overflowed tracks, 93 on M6.
-  The 1.1 GHz grade's flow ended with 42. The gates beside the macro pins
-  and the new netlist's placement were not tested apart.
+  Release 1.4's patched RTL in the 1.0 GHz part's flow
+  (``make route BUILD=build/probe14`` with ECO 2's RTL files) ends with 15,
+  and the 1.1 GHz grade's flow with 42. What remains between 15 and 102 is
+  the gates and release 1.5's clock-tree stage, which were not tested
+  apart.
 - The first sign-off's ``--record`` rows were from the second layout and
   were replaced by the third's.
 - The finder's new assignment of release 1.4's case is an estimate; no
