@@ -30,8 +30,13 @@ register that the macro samples on the same edge: ``access_q`` for a bank,
 clock is high at the falling edge after every rising edge on which the
 macro sampled its enable high, and two faults in the sign-off
 configuration delay a bank's and a register file's gate enable by a cycle:
-both fail the workload at the assertion (sign-off faults, 2 of 2). The
-bench is release 1.4's, unchanged: 16 of 16 runs pass, 17,411 cycles.
+both fail the workload at the assertion (sign-off faults, 2 of 2), first
+in every run, from the fault runs' workload logs::
+
+    [71000] %Error: vrs_ram_bank.sv:117: Assertion failed in vrs_tb.dut.u_path.u_group_w.g_bank[0].u_bank.mem_clock_open: 'assert' failed.
+    [68000] %Error: vrs_regfile.sv:93: Assertion failed in vrs_tb.dut.u_ray_queue.u_regfile_lo.read_clock_open: 'assert' failed.
+
+The bench is release 1.4's, unchanged: 16 of 16 runs pass, 17,411 cycles.
 
 Release 1.5's clock-tree stages (``flow/cts_pre_1_5.tcl``,
 ``flow/cts_post_1_5.tcl``) do what the shared stages do and three things
