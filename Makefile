@@ -895,6 +895,10 @@ signoff-1.5: rel15-src
 release-1.5-signoff:
 	$(call release_signoff,$(ECO_RESULTS),$(REL15_ECO_VIEWS),$(RTL_FILES),$(SYNTH_DIR)/stages,$(BUILD),$(SIGNOFF_CONFIG),$(DESIGN)-1.5)
 
+# The tables below are timed again when their release's layout or extraction changes. Their rules find
+# these through the release's name in the target, which takes a second expansion of the prerequisites.
+.SECONDEXPANSION:
+
 # SPARE FINDER: WIRE DELAY
 # The setup at SS that each of ECO 2's delay cells cost, release 1.3 against release 1.4 on each release's
 # sign-off extraction, fitted against the finder's distance. The fit gives the finder its wire delay per um
@@ -915,7 +919,8 @@ $(FINDER_DIR)/delay_endpoints.txt: $(ECO2_TABLE)
 	@mkdir -p $(@D)
 	awk -F'\t' '$$1 == "delay" && $$2 !~ /^spare_/ {print $$2 "/" $$3}' $< > $@
 
-$(FINDER_DIR)/paths_%_SS.tsv: $(FINDER_DIR)/delay_endpoints.txt scripts/spare_wire_delay.tcl constraints/func.sdc
+$(FINDER_DIR)/paths_%_SS.tsv: $(FINDER_DIR)/delay_endpoints.txt scripts/spare_wire_delay.tcl constraints/func.sdc \
+  $$(finder_def_$$*) $$(finder_spef_$$*)
 	WIRE_DEF=$(finder_def_$*) WIRE_SPEF=$(finder_spef_$*) WIRE_SDC=constraints/func.sdc WIRE_CORNER=SS WIRE_PINS=$< \
 	  WIRE_OUT=$@.tmp PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -threads 1 -exit scripts/spare_wire_delay.tcl \
 	  > $(@D)/paths_$*_SS.log 2>&1 || { tail -5 $(@D)/paths_$*_SS.log; exit 1; }
@@ -972,7 +977,8 @@ $(MACRO_DIR)/pins.txt:
 	    echo "u_ray_queue.u_regfile_$$half.u_mem/$$pin"; done; done >> $@.tmp
 	mv $@.tmp $@
 
-$(MACRO_DIR)/%.tsv: $(MACRO_DIR)/pins.txt scripts/endpoint_slack.tcl constraints/func.sdc
+$(MACRO_DIR)/%.tsv: $(MACRO_DIR)/pins.txt scripts/endpoint_slack.tcl constraints/func.sdc $$(macro_def_$$(*D)) \
+  $$(macro_spef_$$(*D))/$$(subst slack_,,$$(*F)).spef
 	@mkdir -p $(@D)
 	SLACK_DEF=$(macro_def_$(*D)) SLACK_SPEF=$(macro_spef_$(*D))/$(subst slack_,,$(*F)).spef SLACK_SDC=constraints/func.sdc \
 	  SLACK_CORNER=$(subst slack_,,$(*F)) SLACK_PINS=$< SLACK_OUT=$@.tmp PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -981,7 +987,8 @@ $(MACRO_DIR)/%.tsv: $(MACRO_DIR)/pins.txt scripts/endpoint_slack.tcl constraints
 	@grep -q '^ENDPOINT SLACK END' $(@:.tsv=.log) || { echo "$*: the report did not finish"; exit 1; }
 	mv $@.tmp $@
 
-$(MACRO_DIR)/%.log: scripts/closure_report.tcl constraints/func.sdc
+$(MACRO_DIR)/%.log: scripts/closure_report.tcl constraints/func.sdc $$(macro_def_$$(*D)) \
+  $$(macro_spef_$$(*D))/$$(subst clocks_,,$$(*F)).spef
 	@mkdir -p $(@D)
 	CLOSURE_DEF=$(macro_def_$(*D)) CLOSURE_SPEF=$(macro_spef_$(*D))/$(subst clocks_,,$(*F)).spef CLOSURE_SDC=constraints/func.sdc \
 	  CLOSURE_MODE=func CLOSURE_CORNER=$(subst clocks_,,$(*F)) PLATFORM_DIR=$(PLATFORM_DIR) \

@@ -428,9 +428,9 @@ run that covers it. Testbench runs are named by their ``+test`` argument.
        macro clock buffer on the net that feeds the nearest leaf buffer.
        Each gate climbs at most two levels for hold, and the climb counts
        its delay.
-     - ``make macros-1.5`` (run 028): worst macro clock slew 55.2 ps at
-       SS, 37.6 at TT, 28.4 at FF; worst hold at the macro pins +14.6 ps
-       at FF (1.4: +11.8); sign-off electrical and slack
+     - ``make macros-1.5`` (runs 028 and 029): worst macro clock slew
+       54.8 ps at SS, 37.3 at TT, 28.2 at FF; worst hold at the macro pins
+       +12.1 ps at FF (1.4: +11.8); sign-off electrical and slack
    * - L2
      - A bounded climb or a gate in the shared clock-tree stages would move
        the macro taps of releases 1.0 to 1.4, and of the 1.1 GHz grade,

@@ -213,17 +213,17 @@ both releases on their sign-off extractions:
      - Worst macro pin hold, 1.4 / 1.5
      - Worst macro pin setup, 1.4 / 1.5
    * - SS
-     - 52.5 / 55.2 ps
-     - +86.0 / +86.0 ps
-     - +483.6 / +482.4 ps
+     - 52.5 / 54.8 ps
+     - +86.0 / +79.0 ps
+     - +483.6 / +473.3 ps
    * - TT
-     - 38.2 / 37.6 ps
-     - +39.0 / +41.2 ps
-     - +627.5 / +628.6 ps
+     - 38.2 / 37.3 ps
+     - +39.0 / +36.7 ps
+     - +627.5 / +621.8 ps
    * - FF
-     - 31.1 / 28.4 ps
-     - +11.8 / +14.6 ps
-     - +709.7 / +709.4 ps
+     - 31.1 / 28.2 ps
+     - +11.8 / +12.1 ps
+     - +709.7 / +702.8 ps
 
 Each macro at SS and FF (arrival, offset against the ``clk`` registers'
 mean and slew at each clock pin; worst setup and hold over each macro's
@@ -231,61 +231,65 @@ input pins)::
 
     Macro clock pins at SS: arrival, offset against the clk registers and slew, ps
       pin                                                 1.4 arrival  offset   slew    1.5 arrival  offset   slew
-      u_path.u_group_e.g_bank[0].u_bank.u_mem/clk               229.8   -47.5   30.8          247.8   -26.7   53.1
-      u_path.u_group_e.g_bank[1].u_bank.u_mem/clk               229.8   -47.4   28.8          187.2   -87.2   52.5
-      u_path.u_group_e.g_bank[2].u_bank.u_mem/clk               231.7   -45.5   28.9          249.3   -25.1   54.0
-      u_path.u_group_e.g_bank[3].u_bank.u_mem/clk               229.4   -47.9   32.1          247.1   -27.3   52.2
-      u_path.u_group_w.g_bank[0].u_bank.u_mem/clk               237.7   -39.5   30.4          239.3   -35.1   53.3
-      u_path.u_group_w.g_bank[1].u_bank.u_mem/clk               202.8   -74.4   28.8          206.1   -68.3   54.3
-      u_path.u_group_w.g_bank[2].u_bank.u_mem/clk               204.8   -72.4   29.7          204.0   -70.4   53.0
-      u_path.u_group_w.g_bank[3].u_bank.u_mem/clk               235.3   -41.9   28.7          204.5   -70.0   55.2
-      u_ray_queue.u_regfile_hi.u_mem/rclk                       207.6   -69.6   52.5          203.1   -71.4   53.8
-      u_ray_queue.u_regfile_hi.u_mem/wclk                       207.5   -69.7   52.4          203.1   -71.4   53.9
-      u_ray_queue.u_regfile_lo.u_mem/rclk                       246.1   -31.1   50.0          203.5   -71.0   53.8
-      u_ray_queue.u_regfile_lo.u_mem/wclk                       245.5   -31.7   49.7          203.5   -70.9   53.9
+      u_path.u_group_e.g_bank[0].u_bank.u_mem/clk               229.8   -47.5   30.8          247.9   -24.4   53.0
+      u_path.u_group_e.g_bank[1].u_bank.u_mem/clk               229.8   -47.4   28.8          186.7   -85.6   52.3
+      u_path.u_group_e.g_bank[2].u_bank.u_mem/clk               231.7   -45.5   28.9          249.8   -22.4   54.4
+      u_path.u_group_e.g_bank[3].u_bank.u_mem/clk               229.4   -47.9   32.1          249.7   -22.5   53.4
+      u_path.u_group_w.g_bank[0].u_bank.u_mem/clk               237.7   -39.5   30.4          244.1   -28.2   52.7
+      u_path.u_group_w.g_bank[1].u_bank.u_mem/clk               202.8   -74.4   28.8          194.1   -78.1   53.9
+      u_path.u_group_w.g_bank[2].u_bank.u_mem/clk               204.8   -72.4   29.7          240.8   -31.4   52.7
+      u_path.u_group_w.g_bank[3].u_bank.u_mem/clk               235.3   -41.9   28.7          241.7   -30.6   54.8
+      u_ray_queue.u_regfile_hi.u_mem/rclk                       207.6   -69.6   52.5          247.7   -24.6   53.5
+      u_ray_queue.u_regfile_hi.u_mem/wclk                       207.5   -69.7   52.4          247.7   -24.5   53.6
+      u_ray_queue.u_regfile_lo.u_mem/rclk                       246.1   -31.1   50.0          197.9   -74.4   53.5
+      u_ray_queue.u_regfile_lo.u_mem/wclk                       245.5   -31.7   49.7          197.9   -74.4   53.6
     Macro input pins at SS: worst setup and hold, ps
       macro                                               1.4 setup    hold    1.5 setup    hold
-      u_path.u_group_e.g_bank[0].u_bank.u_mem                 622.7    99.8        546.8    90.1
-      u_path.u_group_e.g_bank[1].u_bank.u_mem                 601.6   106.6        558.1   126.3
-      u_path.u_group_e.g_bank[2].u_bank.u_mem                 594.6   104.7        604.6    94.3
-      u_path.u_group_e.g_bank[3].u_bank.u_mem                 621.6   101.6        553.0   122.7
-      u_path.u_group_w.g_bank[0].u_bank.u_mem                 483.6    90.3        615.4    86.0
-      u_path.u_group_w.g_bank[1].u_bank.u_mem                 549.0   121.2        482.4    99.9
-      u_path.u_group_w.g_bank[2].u_bank.u_mem                 585.6   110.7        534.5   112.3
-      u_path.u_group_w.g_bank[3].u_bank.u_mem                 651.4    92.1        557.6   108.9
-      u_ray_queue.u_regfile_hi.u_mem                          613.8   111.3        594.6   106.4
-      u_ray_queue.u_regfile_lo.u_mem                          655.6    86.0        632.5    97.0
+      u_path.u_group_e.g_bank[0].u_bank.u_mem                 622.7    99.8        543.9    84.8
+      u_path.u_group_e.g_bank[1].u_bank.u_mem                 601.6   106.6        552.5   125.1
+      u_path.u_group_e.g_bank[2].u_bank.u_mem                 594.6   104.7        618.9    88.1
+      u_path.u_group_e.g_bank[3].u_bank.u_mem                 621.6   101.6        579.0    97.1
+      u_path.u_group_w.g_bank[0].u_bank.u_mem                 483.6    90.3        606.0    80.0
+      u_path.u_group_w.g_bank[1].u_bank.u_mem                 549.0   121.2        473.3   119.6
+      u_path.u_group_w.g_bank[2].u_bank.u_mem                 585.6   110.7        575.4    81.3
+      u_path.u_group_w.g_bank[3].u_bank.u_mem                 651.4    92.1        601.4    81.9
+      u_ray_queue.u_regfile_hi.u_mem                          613.8   111.3        639.0    79.0
+      u_ray_queue.u_regfile_lo.u_mem                          655.6    86.0        626.9    98.9
 
     Macro clock pins at FF: arrival, offset against the clk registers and slew, ps
       pin                                                 1.4 arrival  offset   slew    1.5 arrival  offset   slew
-      u_path.u_group_e.g_bank[0].u_bank.u_mem/clk               140.5   -27.7   18.7          150.7   -16.0   26.5
-      u_path.u_group_e.g_bank[1].u_bank.u_mem/clk               140.7   -27.5   16.7          113.4   -53.2   26.1
-      u_path.u_group_e.g_bank[2].u_bank.u_mem/clk               142.5   -25.7   16.9          152.0   -14.6   27.2
-      u_path.u_group_e.g_bank[3].u_bank.u_mem/clk               141.0   -27.2   20.1          155.8   -10.9   25.9
-      u_path.u_group_w.g_bank[0].u_bank.u_mem/clk               146.3   -21.9   18.5          142.1   -24.6   27.1
-      u_path.u_group_w.g_bank[1].u_bank.u_mem/clk               125.9   -42.3   16.8          126.9   -39.8   27.7
-      u_path.u_group_w.g_bank[2].u_bank.u_mem/clk               127.9   -40.3   17.8          125.0   -41.7   26.4
-      u_path.u_group_w.g_bank[3].u_bank.u_mem/clk               143.6   -24.6   16.7          125.2   -41.5   28.4
-      u_ray_queue.u_regfile_hi.u_mem/rclk                       128.4   -39.8   31.1          130.3   -36.3   27.3
-      u_ray_queue.u_regfile_hi.u_mem/wclk                       128.4   -39.9   31.0          130.3   -36.3   27.4
-      u_ray_queue.u_regfile_lo.u_mem/rclk                       151.7   -16.5   28.6          130.8   -35.9   27.3
-      u_ray_queue.u_regfile_lo.u_mem/wclk                       151.2   -17.1   28.0          130.8   -35.9   27.4
+      u_path.u_group_e.g_bank[0].u_bank.u_mem/clk               140.5   -27.7   18.7          150.9   -14.7   26.3
+      u_path.u_group_e.g_bank[1].u_bank.u_mem/clk               140.7   -27.5   16.7          113.2   -52.4   26.0
+      u_path.u_group_e.g_bank[2].u_bank.u_mem/clk               142.5   -25.7   16.9          152.6   -13.0   27.7
+      u_path.u_group_e.g_bank[3].u_bank.u_mem/clk               141.0   -27.2   20.1          157.8    -7.8   27.1
+      u_path.u_group_w.g_bank[0].u_bank.u_mem/clk               146.3   -21.9   18.5          148.8   -16.8   26.3
+      u_path.u_group_w.g_bank[1].u_bank.u_mem/clk               125.9   -42.3   16.8          118.7   -47.0   27.5
+      u_path.u_group_w.g_bank[2].u_bank.u_mem/clk               127.9   -40.3   17.8          145.4   -20.2   26.3
+      u_path.u_group_w.g_bank[3].u_bank.u_mem/clk               143.6   -24.6   16.7          145.8   -19.8   28.2
+      u_ray_queue.u_regfile_hi.u_mem/rclk                       128.4   -39.8   31.1          155.8    -9.9   27.1
+      u_ray_queue.u_regfile_hi.u_mem/wclk                       128.4   -39.9   31.0          155.8    -9.8   27.2
+      u_ray_queue.u_regfile_lo.u_mem/rclk                       151.7   -16.5   28.6          125.4   -40.2   27.2
+      u_ray_queue.u_regfile_lo.u_mem/wclk                       151.2   -17.1   28.0          125.4   -40.2   27.2
     Macro input pins at FF: worst setup and hold, ps
       macro                                               1.4 setup    hold    1.5 setup    hold
-      u_path.u_group_e.g_bank[0].u_bank.u_mem                 776.4    22.0        746.0    15.9
-      u_path.u_group_e.g_bank[1].u_bank.u_mem                 767.7    24.2        737.9    39.0
-      u_path.u_group_e.g_bank[2].u_bank.u_mem                 762.4    24.1        769.7    17.5
-      u_path.u_group_e.g_bank[3].u_bank.u_mem                 774.0    21.5        746.5    25.3
-      u_path.u_group_w.g_bank[0].u_bank.u_mem                 709.7    16.2        769.7    15.5
-      u_path.u_group_w.g_bank[1].u_bank.u_mem                 736.2    30.6        709.4    20.3
-      u_path.u_group_w.g_bank[2].u_bank.u_mem                 752.7    25.7        727.4    26.8
-      u_path.u_group_w.g_bank[3].u_bank.u_mem                 787.4    16.4        742.6    25.7
-      u_ray_queue.u_regfile_hi.u_mem                          771.0    29.6        758.8    28.2
-      u_ray_queue.u_regfile_lo.u_mem                          793.5    11.8        784.9    14.6
+      u_path.u_group_e.g_bank[0].u_bank.u_mem                 776.4    22.0        742.9    12.6
+      u_path.u_group_e.g_bank[1].u_bank.u_mem                 767.7    24.2        737.0    37.9
+      u_path.u_group_e.g_bank[2].u_bank.u_mem                 762.4    24.1        774.3    14.2
+      u_path.u_group_e.g_bank[3].u_bank.u_mem                 774.0    21.5        759.5    13.1
+      u_path.u_group_w.g_bank[0].u_bank.u_mem                 709.7    16.2        763.6    12.1
+      u_path.u_group_w.g_bank[1].u_bank.u_mem                 736.2    30.6        702.8    37.2
+      u_path.u_group_w.g_bank[2].u_bank.u_mem                 752.7    25.7        748.0    12.1
+      u_path.u_group_w.g_bank[3].u_bank.u_mem                 787.4    16.4        765.9    12.4
+      u_ray_queue.u_regfile_hi.u_mem                          771.0    29.6        785.6    12.4
+      u_ray_queue.u_regfile_lo.u_mem                          793.5    11.8        779.9    19.2
 
 Every slew is far inside the 227 ps of the macro views' tables. The macro
-clocks arrive 10.9 to 53.2 ps before the ``clk`` registers' mean at FF
-(1.4: 16.5 to 42.3 ps), with the gates 1 or 2 levels up the tree.
+clocks arrive 7.8 to 52.4 ps before the ``clk`` registers' mean at FF
+(1.4: 16.5 to 42.3 ps), with the gates 1 or 2 levels up the tree. The
+tables first written for this record were the second layout's: the
+table rules named no layout or extraction, so they were not timed again
+for the third. The rules now depend on both, and these are the third
+layout's, equal to run 029's.
 
 Own checks
 ~~~~~~~~~~

@@ -386,3 +386,14 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 0
      - 50,815
      - 7,871
+   * - 029
+     - ebcf463, clean checkout, six releases
+     - 7
+     - make signoff --release: PASS for 1.0 to 1.5 without a stop, every own check (175 min, exit 0); every final DEF equal to the released one; CI 10.3 min
+     - +26.9 (1.0, 1.1), +22.7 (1.2), +26.7 (1.3, 1.4), +25.5 (1.5)
+     - 0
+     - +6.8, +9.3, +11.4, +6.7, +9.45, +12.0
+     - 0 (1.1, 1.3, 1.4 and 1.5 from scratch)
+     - 0
+     - 48,955, 49,003, 51,423, 50,617, 50,617, 50,815
+     - 7,731, 7,734, 7,971, 7,865, 7,865, 7,871
