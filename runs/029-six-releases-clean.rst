@@ -126,4 +126,6 @@ CI
 ``.ci/run`` on a fresh clone of 614da4f, with an empty HOME, passed in
 618 s (10.3 minutes, exit 0), against the 20-minute bound, while this run
 was going. It ran release 1.5's bench with the gate assertions
-(``signoff-function-1.5``: design, bench and coverage passed).
+(``signoff-function-1.5``: design, bench and coverage passed). On a fresh
+clone of dd5c178, this record's commit, whose Makefile changes only the
+prerequisites of the macro and finder tables, it passed in 575 s (exit 0).
