@@ -39,7 +39,7 @@ include tools/scan_shift.mk
 include tools/reset_check.mk
 include tools/eco2.mk
 
-.PHONY: release-1.5-view-check power-plan spare-plan-1.5 macros-1.5 finder-wire-delay finder-1.5 gate-picture rel15-src release-1.5-views release-views-1.5 release-1.5-checks signoff-1.5 release-1.5-signoff eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
+.PHONY: hold-profile-2.0 spare-plan-2.0 release-2.0-views release-views-2.0 release-2.0-signoff release-2.0-power-ss release-2.0-checks check-bad-floorplans check-strip-as-column signoff-2.0 release-1.5-view-check power-plan spare-plan-1.5 macros-1.5 finder-wire-delay finder-1.5 gate-picture rel15-src release-1.5-views release-views-1.5 release-1.5-checks signoff-1.5 release-1.5-signoff eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
 all: route
 
@@ -999,6 +999,133 @@ $(MACRO_DIR)/%.log: scripts/closure_report.tcl constraints/func.sdc $$(macro_def
 macros-1.5: $(MACRO_TABLES) scripts/macro_slack.py
 	python3 scripts/macro_slack.py --release 1.4 $(MACRO_DIR)/rel14 --release 1.5 $(MACRO_DIR)/rel15 | tee $(MACRO_DIR)/macros.txt
 
+# RELEASE 2.0: LAYOUT
+# Release 2.0 is release 1.5's patched RTL laid out anew for the column slot, in a build folder of its own,
+# with its own flow settings, floorplan, pins, spare plan and clock tree stages, and release 1.5's hold
+# round on the routed layout. Any target of the flow runs for it as rel20-TARGET.
+REL20_BUILD = build/rel20
+REL20_SIGNOFF_CONFIG = signoff/$(DESIGN)_2_0.toml
+REL20_SPARE_PLAN = flow/spare_plan_2_0.tsv
+REL20_CTS_FILES = flow/cts_pre_2_0.tcl flow/cts_post_2_0.tcl
+REL20 = BUILD=$(REL20_BUILD) FLOW_CONFIG=flow/config_2_0.mk RTL_FILES="$(REL15_RTL_FILES)" \
+  SIGNOFF_CONFIG=$(REL20_SIGNOFF_CONFIG) RELEASE_VIEW_DIR=views/2.0 ECO_SCRIPT=flow/eco_1_5.tcl \
+  GRADE_FLOORPLAN_FILES="flow/regions_2_0.tcl flow/macro_place_2_0.tcl flow/pin_place_2_0.tcl" \
+  EXTRA_CTS_FILES="$(REL20_CTS_FILES) $(REL20_SPARE_PLAN) $(SPARE_KINDS)" FLOORPLAN_SLOT=column FLOORPLAN_ASPECT=2
+
+rel20-%: rel15-src
+	$(MAKE) --no-print-directory $* $(REL20)
+
+# RELEASE 2.0: TRIAL LAYOUT AND HOLD PROFILE
+# The delay-cell spares stand by the hold endpoints at FF, and the spares go in before the tree, so the
+# profile comes from a trial layout: release 2.0's flow with a plan that has no profile. The profile is
+# committed; make hold-profile-2.0 lays the trial out again and writes its endpoints below the plan's 11 ps. The trial's floorplan and
+# placement are release 2.0's own, since the spares go in after placement.
+REL20_TRIAL = build/rel20-trial
+REL20_PLAN_DIR = build/rel20/plan
+REL20_PLACED_DEF = $(REL20_BUILD)/detailed/$(DESIGN).def
+REL20_HOLD_PROFILES = flow/hold_profile_2_0_func.tsv flow/hold_profile_2_0_shift.tsv
+REL20_SPARE_ARGS = --kinds $(SPARE_KINDS) --base $(SPARE_BASE) --patch $(SPARE_BUILD)/patch_counts.tsv \
+  --flop-clock clk --least-flops 38
+REL20_TRIAL_DEF = $(REL20_TRIAL)/orfs/results/asap7/$(DESIGN)/base/6_final.def
+
+$(REL20_PLAN_DIR)/trial_plan.tsv: $(REL20_PLACED_DEF) $(SPARE_BUILD)/patch_counts.tsv $(SPARE_KINDS) $(SPARE_BASE) \
+  scripts/spare_plan.py
+	@mkdir -p $(@D)
+	$(CHECK_PYTHON) scripts/spare_plan.py --def $< $(REL20_SPARE_ARGS) --source "release 2.0's placement, without a hold profile" \
+	  --generator "make hold-profile-2.0" --out $@ | tee $(@D)/trial_plan.log
+
+$(REL20_TRIAL)/hold_%.tsv: $(REL20_TRIAL)/views/$(DESIGN).spef scripts/hold_profile.tcl constraints/%.sdc
+	PROFILE_DEF=$(REL20_TRIAL_DEF) PROFILE_SPEF=$< PROFILE_SDC=constraints/$*.sdc PROFILE_MODE=$* PROFILE_CORNER=FF \
+	  PROFILE_LIMIT=11 PROFILE_OUT=$@.tmp PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/hold_profile.tcl > $(@D)/hold_$*.log 2>&1 \
+	  || { tail -5 $(@D)/hold_$*.log; exit 1; }
+	@grep -q '^HOLD PROFILE END' $(@D)/hold_$*.log || { echo "$*: the profile did not finish"; exit 1; }
+	mv $@.tmp $@
+
+hold-profile-2.0: rel15-src
+	$(MAKE) --no-print-directory $(REL20) $(REL20_PLACED_DEF)
+	$(MAKE) --no-print-directory $(REL20_PLAN_DIR)/trial_plan.tsv
+	@mkdir -p $(REL20_TRIAL)
+	cp $(REL20_PLAN_DIR)/trial_plan.tsv $(REL20_TRIAL)/spare_plan.tsv
+	$(MAKE) --no-print-directory $(REL20) BUILD=$(REL20_TRIAL) SPARE_PLAN_FILE=$(abspath $(REL20_TRIAL)/spare_plan.tsv) \
+	  EXTRA_CTS_FILES="$(REL20_CTS_FILES) $(REL20_TRIAL)/spare_plan.tsv $(SPARE_KINDS)" $(REL20_TRIAL)/views/$(DESIGN).spef
+	$(MAKE) --no-print-directory $(REL20_TRIAL)/hold_func.tsv $(REL20_TRIAL)/hold_shift.tsv
+	for mode in func shift; do \
+	  { echo "# Generated by make hold-profile-2.0: hold at FF in $$mode mode of the trial layout in $(REL20_TRIAL), from its own extraction; do not edit."; \
+	    cat $(REL20_TRIAL)/hold_$$mode.tsv; } > flow/hold_profile_2_0_$$mode.tsv; done
+
+# RELEASE 2.0: SPARE PLAN
+# Release 1.3's kinds and base set over release 2.0's placement, at least the part's 38 spare flops, each on
+# the clk port net, and a delay cell for every two endpoints of the trial's profile below 11 ps. The plan is
+# committed; make spare-plan-2.0 builds it again and fails if it differs.
+$(REL20_PLAN_DIR)/spare_plan.tsv: $(REL20_PLACED_DEF) $(REL20_HOLD_PROFILES) $(SPARE_BUILD)/patch_counts.tsv $(SPARE_KINDS) \
+  $(SPARE_BASE) scripts/spare_plan.py
+	@mkdir -p $(@D)
+	$(CHECK_PYTHON) scripts/spare_plan.py --def $< $(REL20_SPARE_ARGS) --hold $(REL20_HOLD_PROFILES) \
+	  --source "release 2.0's placement and its trial's hold profile" --generator "make spare-plan-2.0" --out $@ \
+	  | tee $(@D)/spare_plan.log
+
+spare-plan-2.0: rel15-src
+	$(MAKE) --no-print-directory $(REL20) $(REL20_PLACED_DEF)
+	$(MAKE) --no-print-directory $(REL20_PLAN_DIR)/spare_plan.tsv
+	cmp $(REL20_PLAN_DIR)/spare_plan.tsv $(REL20_SPARE_PLAN) && echo "spare-plan-2.0: $(REL20_SPARE_PLAN) is up to date"
+
+# RELEASE 2.0: VIEWS
+# As release 1.5's: the routed layout takes the hold round, and the views come from the patched layout.
+release-2.0-views: $(ECO_RESULTS)/6_final.gds $(REL15_SPARE_LIST)
+	$(MAKE) --no-print-directory views $(REL15_ECO_VIEW_ARGS)
+
+release-views-2.0: rel20-release-2.0-views
+	@mkdir -p views/2.0
+	cp $(addprefix $(REL20_BUILD)/eco-views/,$(RELEASE_VIEWS) $(DESIGN)_spares.tsv) views/2.0/
+
+release-2.0-signoff:
+	$(call release_signoff,$(ECO_RESULTS),$(REL15_ECO_VIEWS),$(RTL_FILES),$(SYNTH_DIR)/stages,$(BUILD),$(SIGNOFF_CONFIG),$(DESIGN)-2.0)
+
+# Sign-off's power and drop checks at SS, for the integration notes
+release-2.0-power-ss:
+	signoff run $(SIGNOFF_CONFIG) -D power_corner=SS --only power,ir --out $(BUILD)/signoff-power-ss
+
+# RELEASE 2.0: OWN CHECKS
+# The spare check against the plan, the floorplan and scan target check for the column slot, global route
+# from scratch, and the flow's own global-route overflow.
+release-2.0-checks: release-2.0-views $(BUILD)/floorplan/$(DESIGN).def $(REL15_CONGESTION)
+	$(CHECK_PYTHON) scripts/check_spares.py --def $(ECO_RESULTS)/6_final.def --list $(REL15_SPARE_LIST) --plan $(REL20_SPARE_PLAN)
+	$(CHECK_PYTHON) scripts/check_floorplan.py --def $(ECO_RESULTS)/6_final.def --floorplan $(FLOORPLAN_DEF) \
+	  --settings flow/config.mk $(FLOW_CONFIG) --chains $(ECO_DIR)/scan_chains.json --spares $(REL15_SPARE_LIST) \
+	  --slot $(FLOORPLAN_SLOT) --aspect $(FLOORPLAN_ASPECT)
+	@echo "congestion: $$(grep '^route_congestion:' $(REL15_CONGESTION))"
+	@echo "flow's global route at its own adjustment: $$(grep -A11 'Final congestion report' $(ORFS_DIR)/logs/asap7/$(DESIGN)/base/5_1_grt.log | grep '^Total')"
+
+# Each bad copy of release 2.0's placement must fail the floorplan check at its own step.
+check-bad-floorplans: $(DETAILED_DEF) $(FLOORPLAN_DEF)
+	@mkdir -p $(BUILD)/ci/floorplan-cases
+	python3 tests/cases/checks/make_floorplan_cases.py $(DETAILED_DEF) $(BUILD)/ci/floorplan-cases
+	for case in north_port:"port ray_data\[3\] is on the north edge, planned west" \
+	  regfile_r180:"u_ray_queue.u_regfile_lo.u_mem stands R180, where only R0 and MY are planned" \
+	  bus_order:"ray_data\[3\] follows ray_data\[4\] out of order on the west edge"; do \
+	  name=$${case%%:*}; log=$(BUILD)/ci/floorplan-cases/$$name.log; \
+	  if $(CHECK_PYTHON) scripts/check_floorplan.py --def $(BUILD)/ci/floorplan-cases/$$name.def --floorplan $(FLOORPLAN_DEF) \
+	    --settings flow/config.mk $(FLOW_CONFIG) --chains $(RESULTS)/3_scan_chains.json --slot column --aspect 2 > $$log 2>&1; then \
+	    echo "check_floorplan passed the bad layout $$name"; exit 1; fi; \
+	  grep -q "^FAIL .*$${case#*:}" $$log || { echo "$$name failed for another reason:"; grep FAIL $$log; exit 1; }; \
+	  echo "$$name: $$(grep '^FAIL' $$log)"; done
+
+# The strip's placement fails the column slot's aspect.
+check-strip-as-column: $(DETAILED_DEF) $(FLOORPLAN_DEF)
+	@mkdir -p $(BUILD)/ci
+	if $(CHECK_PYTHON) scripts/check_floorplan.py --def $(DETAILED_DEF) --floorplan $(FLOORPLAN_DEF) --settings flow/config.mk \
+	  --chains $(RESULTS)/3_scan_chains.json --slot column --aspect 2 > $(BUILD)/ci/strip_as_column.log 2>&1; then \
+	  echo "check_floorplan passed the strip as a column"; exit 1; fi
+	grep -q "^FAIL     core aspect: .* north-south, target 2.0:1 within 2%" $(BUILD)/ci/strip_as_column.log
+
+signoff-2.0: rel15-src
+	$(MAKE) --no-print-directory spare-plan-2.0
+	$(MAKE) --no-print-directory rel20-release-2.0-views
+	$(MAKE) --no-print-directory rel20-release-2.0-signoff
+	$(MAKE) --no-print-directory rel20-release-2.0-power-ss
+	$(MAKE) --no-print-directory rel20-release-2.0-checks
+
 # THE 1.1 GHZ GRADE
 # The grade lays out release 1.1's patched RTL again at 0.909 ns, in a build folder of its own, with its own
 # flow settings, constraints and sign-off configuration. Any target of the flow runs for it as g1100-TARGET.
@@ -1245,9 +1372,18 @@ $(DETAILED_DEF): $(RESULTS)/3_place.odb flow/export.tcl
 	@mkdir -p $(@D)
 	ODB=$(abspath $<) DEF=$(abspath $@) NETLIST=$(abspath $(@D))/$(DESIGN).v $(ORFS) run RUN_SCRIPT=$(abspath flow/export.tcl) RUN_LOG_NAME_STEM=export_detailed
 
+# The routed layout before the final stage, for comparing trial floorplans
+ROUTED_DEF = $(BUILD)/routed/$(DESIGN).def
+$(ROUTED_DEF): $(RESULTS)/5_route.odb flow/export.tcl
+	@mkdir -p $(@D)
+	ODB=$(abspath $<) DEF=$(abspath $@) NETLIST=$(abspath $(@D))/$(DESIGN).v $(ORFS) run RUN_SCRIPT=$(abspath flow/export.tcl) RUN_LOG_NAME_STEM=export_routed
+
+FLOORPLAN_SLOT ?= strip
+FLOORPLAN_ASPECT ?= 4.0
 check-floorplan: $(DETAILED_DEF) $(FLOORPLAN_DEF)
 	$(CHECK_PYTHON) scripts/check_floorplan.py --def $(DETAILED_DEF) --floorplan $(FLOORPLAN_DEF) \
-	  --settings flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) --chains $(RESULTS)/3_scan_chains.json
+	  --settings flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) --chains $(RESULTS)/3_scan_chains.json \
+	  --slot $(FLOORPLAN_SLOT) --aspect $(FLOORPLAN_ASPECT)
 
 # Each own check must reject its bad input in tests/cases/checks.
 check-bad-inputs:

@@ -17,7 +17,16 @@ PIN_SIDES = [
     ("west", ["clk", "rst_n", "hclk", "hresetn", "hsel", "hwrite", "hready", "haddr*", "htrans*",
               "hsize*", "hburst*", "hprot*", "hwdata*", "hrdata*", "hreadyout", "hresp", "irq", "scan_*"]),
 ]
+# The column slot of release 2.0: links to the west and east, nothing to the north.
+COLUMN_PIN_SIDES = [
+    ("west", ["ray_*", "brick_*"]),
+    ("east", ["smp_*"]),
+    ("south", PIN_SIDES[2][1]),
+]
 LINK_PINS = ["ray_*", "brick_*", "smp_*"]
+# A link pin faces a macro's back when the macro spans its place along the edge this near the core edge.
+LINK_REACH_UM = 10.0
+BUS_BIT = re.compile(r"^(.+)\[(\d+)\]$")
 SIGNAL_LAYERS = [f"M{n}" for n in range(1, 8)]
 BUFFERS = re.compile(r"^(BUF|HB)")
 INVERTERS = re.compile(r"^(INV|CKINV)")
@@ -71,6 +80,15 @@ def overlaps(a, b):
 
 def macros_of(block):
     return sorted((i for i in block.getInsts() if i.getMaster().isBlock()), key=lambda i: i.getBBox().xMin())
+
+
+def macro_rows(block):
+    """Macros grouped by their span north to south, each row west to east."""
+    rows = {}
+    for inst in macros_of(block):
+        box = inst.getBBox()
+        rows.setdefault((box.yMin(), box.yMax()), []).append(inst)
+    return [rows[key] for key in sorted(rows, reverse=True)]
 
 
 def wire_layers(wire):
@@ -184,6 +202,12 @@ class Checks:
     def aspect(self):
         core = box_um(self.block, self.block.getCoreArea())
         width, height = core[2] - core[0], core[3] - core[1]
+        if self.args.slot == "column":
+            ratio = height / width
+            if abs(ratio - self.args.aspect) > 0.02 * self.args.aspect:
+                raise Broken(f"core {width:.1f} x {height:.1f} um is {ratio:.3f}:1 north-south, "
+                             f"target {self.args.aspect}:1 within 2%")
+            return f"core {width:.3f} x {height:.3f} um, {ratio:.3f}:1 north-south"
         ratio = width / height
         if abs(ratio - self.args.aspect) > 0.05 * self.args.aspect:
             raise Broken(f"core {width:.1f} x {height:.1f} um is {ratio:.2f}:1, target {self.args.aspect}:1 east-west")
@@ -220,6 +244,9 @@ class Checks:
             box = box_um(self.block, inst.getBBox())
             if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
                 raise Broken(f"{inst.getName()} at {box} leaves the core {core}")
+        if self.args.slot == "column":
+            rows = macro_rows(self.block)
+            return f"{len(macros)} macros fixed inside the core in {len(rows)} rows"
         tops = {round(box_um(self.block, inst.getBBox())[3], 3) for inst in macros}
         if len(tops) != 1:
             raise Broken(f"macro north edges differ: {sorted(tops)}")
@@ -232,7 +259,15 @@ class Checks:
         macros = macros_of(self.block)
         if len(macros) % 2:
             raise Broken(f"{len(macros)} macros cannot form mirrored pairs")
-        for left, right in zip(macros[0::2], macros[1::2]):
+        for inst in macros:
+            if inst.getOrient() not in ("R0", "MY"):
+                raise Broken(f"{inst.getName()} stands {inst.getOrient()}, where only R0 and MY are planned")
+        pairs = []
+        for row in macro_rows(self.block):
+            if len(row) % 2:
+                raise Broken(f"a row of {len(row)} macros from {row[0].getName()} cannot form mirrored pairs")
+            pairs += list(zip(row[0::2], row[1::2]))
+        for left, right in pairs:
             names = f"{left.getName()} and {right.getName()}"
             if left.getMaster().getName() != right.getMaster().getName():
                 raise Broken(f"{names} are different macros")
@@ -280,7 +315,8 @@ class Checks:
             name = bterm.getName()
             if bterm.getSigType() in ("POWER", "GROUND"):
                 continue
-            wanted = next((side for side, patterns in PIN_SIDES
+            sides = COLUMN_PIN_SIDES if self.args.slot == "column" else PIN_SIDES
+            wanted = next((side for side, patterns in sides
                            if any(fnmatch.fnmatchcase(name, p) for p in patterns)), None)
             if wanted is None:
                 raise Broken(f"port {name} has no planned side")
@@ -298,17 +334,56 @@ class Checks:
 
     def link_pins(self):
         spans = [box_um(self.block, inst.getBBox()) for inst in macros_of(self.block)]
+        core = box_um(self.block, self.block.getCoreArea())
         checked = 0
         for bterm in self.block.getBTerms():
             if not any(fnmatch.fnmatchcase(bterm.getName(), p) for p in LINK_PINS):
                 continue
             box = box_um(self.block, bterm.getBBox())
-            x = (box[0] + box[2]) / 2
+            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
             for span in spans:
-                if span[0] < x < span[2]:
+                if self.args.slot == "column":
+                    near = span[0] - core[0] < LINK_REACH_UM if x < core[0] else core[2] - span[2] < LINK_REACH_UM
+                    if span[1] < y < span[3] and near:
+                        raise Broken(f"link pin {bterm.getName()} at y = {y:.2f} um faces the back of a macro")
+                elif span[0] < x < span[2]:
                     raise Broken(f"link pin {bterm.getName()} at x = {x:.2f} um stands over a macro")
             checked += 1
+        if self.args.slot == "column":
+            return f"{checked} link pins, none behind a macro within {LINK_REACH_UM} um of its edge"
         return f"{checked} link pins over standard cells"
+
+    def pin_order(self):
+        die = box_um(self.block, self.block.getDieArea())
+        edges = {}
+        for bterm in self.block.getBTerms():
+            if bterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            box = box_um(self.block, bterm.getBBox())
+            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+            side = min(distances, key=distances.get)
+            edges.setdefault(side, []).append((y if side in ("west", "east") else x, bterm.getName()))
+        buses = 0
+        for side, pins in edges.items():
+            pins.sort()
+            names = [name for _, name in pins]
+            members = {}
+            for position, name in enumerate(names):
+                match = BUS_BIT.match(name)
+                if match:
+                    members.setdefault(match.group(1), []).append((position, int(match.group(2))))
+            for bus, bits in members.items():
+                first, last = bits[0][0], bits[-1][0]
+                strangers = [name for name in names[first:last + 1] if not name.startswith(bus + "[")]
+                if strangers:
+                    raise Broken(f"{strangers[0]} stands among the bits of {bus} on the {side} edge")
+                indices = [index for _, index in bits]
+                if indices != sorted(indices) and indices != sorted(indices, reverse=True):
+                    step = next(n for n in range(1, len(indices)) if (indices[n] - indices[n - 1]) * (indices[1] - indices[0]) < 0)
+                    raise Broken(f"{bus}[{indices[step]}] follows {bus}[{indices[step - 1]}] out of order on the {side} edge")
+                buses += 1
+        return f"{buses} buses, each with its bits together and in order along its edge"
 
     # SCAN
     def chain_plan(self):
@@ -428,6 +503,8 @@ def main():
     parser.add_argument("--spares", type=Path, help="spare list, whose flops are exempt from the chain checks")
     parser.add_argument("--utilization", type=float, default=48.0)
     parser.add_argument("--aspect", type=float, default=4.0)
+    parser.add_argument("--slot", choices=["strip", "column"], default="strip",
+                        help="the chip slot: the 4:1 strip of releases 1.0 to 1.5 or the 2:1 column of 2.0")
     parser.add_argument("--macros", type=int, default=10)
     args = parser.parse_args()
 
@@ -442,11 +519,15 @@ def main():
         ("macro keep-outs", checks.macro_keepouts),
         ("pin sides", checks.pin_sides),
         ("link pins", checks.link_pins),
+        ("pin order", checks.pin_order),
         ("scan chain plan", checks.chain_plan),
         ("scan chain members", checks.chain_members),
         ("scan chain wiring", checks.chain_wiring),
         ("scan enable tree", checks.scan_enable_tree),
     ]
+    # The strip's pins were placed before buses were held in order.
+    if args.slot == "strip":
+        steps = [step for step in steps if step[0] != "pin order"]
     for position, (title, step) in enumerate(steps):
         try:
             detail = step()

@@ -149,99 +149,11 @@ def choose_centres(block, cells, reach, step):
     return sorted(chosen), channel
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    layout_db.add_design_arguments(parser)
-    parser.add_argument("--kinds", required=True, help="spare kinds and masters")
-    parser.add_argument("--base", required=True, help="kinds and counts that every cluster holds")
-    parser.add_argument("--patch", required=True, help="ECO 1's gates by spare kind after synthesis")
-    parser.add_argument("--hold", nargs="+", required=True, help="hold profiles at FF")
-    parser.add_argument("--hold-limit", type=float, default=11.0, help="least-margin endpoints, ps")
-    parser.add_argument("--endpoints-per-delay", type=int, default=2)
-    parser.add_argument("--sender", default="u_path.u_tx.", help="instance prefix of the sample sender")
-    parser.add_argument("--sender-clusters", type=int, default=3)
-    parser.add_argument("--reach", type=float, default=24.0, help="planned reach of a centre, um")
-    parser.add_argument("--leaf-hold-limit", type=float, default=11.0,
-                        help="no spare flop on a leaf that clocks a hold endpoint under this slack at FF, ps")
-    parser.add_argument("--drop-spot", required=True, help="x,y of the worst static drop, um")
-    parser.add_argument("--drop-keepout", type=float, default=15.0, help="no spare flop's leaf buffer this near it")
-    parser.add_argument("--flops-per-leaf", type=int, default=3, help="spare flops on one leaf net at most")
-    parser.add_argument("--step", type=float, default=2.7, help="grid of candidate centres, um")
-    parser.add_argument("--out", required=True)
-    args = parser.parse_args()
-
-    kinds = {row["kind"]: row["master"] for row in read_table(args.kinds, ["kind", "master"])}
-    base = {row["kind"]: int(row["count"]) for row in read_table(args.base, ["kind", "count"])}
-    patch = {row["kind"]: int(row["count"]) for row in read_table(args.patch, ["kind", "count"])}
-    for kind in list(base) + list(patch):
-        if kind not in kinds:
-            fail(f"kind {kind} has no master")
-    if set(kinds) - set(base):
-        fail(f"kinds {sorted(set(kinds) - set(base))} are in no cluster's base set")
-    _, block = layout_db.load_design(SCRIPT, args)
-
-    # STANDARD CELLS AND THE SENDER
-    cells = []
-    sender = []
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if not layout_db.is_standard_cell(master) or layout_db.is_physical_only(master):
-            continue
-        if inst.getName().startswith("spare_"):
-            fail(f"{inst.getName()} already takes the spare prefix")
-        cells.append(centre(block, inst))
-        if inst.getName().startswith(args.sender) and master.isSequential():
-            sender.append(centre(block, inst))
-    if not sender:
-        fail(f"no register of the sample sender ({args.sender}*)")
-    sender_x = sum(p[0] for p in sender) / len(sender)
-    sender_y = sum(p[1] for p in sender) / len(sender)
-    print(f"{SCRIPT}: {len(cells)} standard cells, sample sender's {len(sender)} registers centred at "
-          f"({sender_x:.1f}, {sender_y:.1f}) um")
-
-    centres, channel = choose_centres(block, cells, args.reach, args.step)
-    names = [f"c{index:02d}" for index in range(len(centres))]
-    print(f"{SCRIPT}: {len(centres)} clusters cover every standard cell within {args.reach} um, "
-          f"{sum(1 for centre_point in centres if centre_point in channel)} of them in channels between macros")
-    plan = {name: Counter(base) for name in names}
-
-    # PATCH GATES
-    # The clusters nearest the sender hold one whole patch between them, and the block twice that.
-    by_sender = sorted(names, key=lambda name: abs(centres[names.index(name)][0] - sender_x)
-                       + abs(centres[names.index(name)][1] - sender_y))
-    near = [name for name in by_sender if centres[names.index(name)] not in channel][:args.sender_clusters]
-    others = [name for name in by_sender if name not in near]
-    for kind, count in patch.items():
-        for index in range(max(0, count - sum(plan[name][kind] for name in near))):
-            plan[near[index % len(near)]][kind] += 1
-        for index in range(max(0, 2 * count - sum(plan[name][kind] for name in names))):
-            plan[others[index % len(others)]][kind] += 1
-
-    # DELAY CELLS
-    # The least-margin hold endpoints at FF, each to its nearest cluster, one delay cell for every few.
-    least = {}
-    for path in args.hold:
-        for row in read_table(path, ["endpoint", "slack_ps", "x_um", "y_um"]):
-            slack = float(row["slack_ps"])
-            if slack < args.hold_limit:
-                previous = least.get(row["endpoint"])
-                if previous is None or slack < previous[0]:
-                    least[row["endpoint"]] = (slack, float(row["x_um"]), float(row["y_um"]))
-    by_cluster = Counter()
-    for slack, x, y in least.values():
-        nearest = min(names, key=lambda name: abs(centres[names.index(name)][0] - x) + abs(centres[names.index(name)][1] - y))
-        by_cluster[nearest] += 1
-    for name, count in by_cluster.items():
-        plan[name]["DLY"] += math.ceil(count / args.endpoints_per_delay)
-    print(f"{SCRIPT}: {len(least)} hold endpoints below {args.hold_limit} ps at FF, "
-          f"{sum(math.ceil(c / args.endpoints_per_delay) for c in by_cluster.values())} delay cells beside them")
-
-    # FLOP CLOCKS
+def leaf_plan(args, block, plan, names, centres, least):
+    """Each cluster's spare flop on an ungated leaf of clk near it, the longest stub as short as it can be."""
     tight = {name.rsplit("/", 1)[0] for name, (slack, _, _) in least.items() if slack < args.leaf_hold_limit}
     spot = [float(value) for value in args.drop_spot.split(",")]
     leaves = clock_leaves(block, tight, spot, args.drop_keepout)
-    rows = ["# Generated by scripts/spare_plan.py (make spare-plan) from release 1.1's layout; do not edit.",
-            "cluster\tx_um\ty_um\tkind\tmaster\tcount\tclock_net"]
     # Cluster and leaf pairs are taken nearest first over the whole block, each leaf up to its share.
     distance = {}
     for name, (x, y) in zip(names, centres):
@@ -281,6 +193,119 @@ def main():
     if missing:
         fail(f"no ungated leaf net is left for the spare flops of {', '.join(missing)}")
     worst_leaf = max(((distance[(name, net)], name, net) for name, net in chosen_leaf.items()), default=(0.0, "", ""))
+    return chosen_leaf, leaves, worst_leaf
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    layout_db.add_design_arguments(parser)
+    parser.add_argument("--kinds", required=True, help="spare kinds and masters")
+    parser.add_argument("--base", required=True, help="kinds and counts that every cluster holds")
+    parser.add_argument("--patch", required=True, help="ECO 1's gates by spare kind after synthesis")
+    parser.add_argument("--hold", nargs="*", default=[], help="hold profiles at FF")
+    parser.add_argument("--hold-limit", type=float, default=11.0, help="least-margin endpoints, ps")
+    parser.add_argument("--endpoints-per-delay", type=int, default=2)
+    parser.add_argument("--sender", default="u_path.u_tx.", help="instance prefix of the sample sender")
+    parser.add_argument("--sender-clusters", type=int, default=3)
+    parser.add_argument("--reach", type=float, default=24.0, help="planned reach of a centre, um")
+    parser.add_argument("--leaf-hold-limit", type=float, default=11.0,
+                        help="no spare flop on a leaf that clocks a hold endpoint under this slack at FF, ps")
+    parser.add_argument("--drop-spot", help="x,y of the worst static drop, um")
+    parser.add_argument("--drop-keepout", type=float, default=15.0, help="no spare flop's leaf buffer this near it")
+    parser.add_argument("--flops-per-leaf", type=int, default=3, help="spare flops on one leaf net at most")
+    parser.add_argument("--step", type=float, default=2.7, help="grid of candidate centres, um")
+    parser.add_argument("--least-flops", type=int, default=0, help="spare flops in the block at least")
+    parser.add_argument("--flop-clock", help="port net of every spare flop, for a plan made before the tree")
+    parser.add_argument("--source", default="release 1.1's layout", help="what the plan is made from, for its header")
+    parser.add_argument("--generator", default="make spare-plan", help="the command that makes the plan")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    if args.flop_clock is None and args.drop_spot is None:
+        fail("a plan on the leaves of a built tree needs --drop-spot")
+
+    kinds = {row["kind"]: row["master"] for row in read_table(args.kinds, ["kind", "master"])}
+    base = {row["kind"]: int(row["count"]) for row in read_table(args.base, ["kind", "count"])}
+    patch = {row["kind"]: int(row["count"]) for row in read_table(args.patch, ["kind", "count"])}
+    for kind in list(base) + list(patch):
+        if kind not in kinds:
+            fail(f"kind {kind} has no master")
+    if set(kinds) - set(base):
+        fail(f"kinds {sorted(set(kinds) - set(base))} are in no cluster's base set")
+    _, block = layout_db.load_design(SCRIPT, args)
+
+    # STANDARD CELLS AND THE SENDER
+    cells = []
+    sender = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not layout_db.is_standard_cell(master) or layout_db.is_physical_only(master):
+            continue
+        if inst.getName().startswith("spare_"):
+            fail(f"{inst.getName()} already takes the spare prefix")
+        cells.append(centre(block, inst))
+        if inst.getName().startswith(args.sender) and master.isSequential():
+            sender.append(centre(block, inst))
+    if not sender:
+        fail(f"no register of the sample sender ({args.sender}*)")
+    sender_x = sum(p[0] for p in sender) / len(sender)
+    sender_y = sum(p[1] for p in sender) / len(sender)
+    print(f"{SCRIPT}: {len(cells)} standard cells, sample sender's {len(sender)} registers centred at "
+          f"({sender_x:.1f}, {sender_y:.1f}) um")
+
+    centres, channel = choose_centres(block, cells, args.reach, args.step)
+    names = [f"c{index:02d}" for index in range(len(centres))]
+    print(f"{SCRIPT}: {len(centres)} clusters cover every standard cell within {args.reach} um, "
+          f"{sum(1 for centre_point in centres if centre_point in channel)} of them in channels between macros")
+    plan = {name: Counter(base) for name in names}
+
+    # A block with fewer clusters than the part's spare flops gives the rest to the clusters with most cells.
+    if args.least_flops > sum(plan[name]["DFF"] for name in names):
+        points = numpy.array(cells)
+        load = {name: int(((numpy.abs(points[:, 0] - x) + numpy.abs(points[:, 1] - y)) <= args.reach).sum())
+                for name, (x, y) in zip(names, centres)}
+        for name in sorted(names, key=lambda name: (-load[name], name))[:args.least_flops - sum(plan[name]["DFF"] for name in names)]:
+            plan[name]["DFF"] += 1
+
+    # PATCH GATES
+    # The clusters nearest the sender hold one whole patch between them, and the block twice that.
+    by_sender = sorted(names, key=lambda name: abs(centres[names.index(name)][0] - sender_x)
+                       + abs(centres[names.index(name)][1] - sender_y))
+    near = [name for name in by_sender if centres[names.index(name)] not in channel][:args.sender_clusters]
+    others = [name for name in by_sender if name not in near]
+    for kind, count in patch.items():
+        for index in range(max(0, count - sum(plan[name][kind] for name in near))):
+            plan[near[index % len(near)]][kind] += 1
+        for index in range(max(0, 2 * count - sum(plan[name][kind] for name in names))):
+            plan[others[index % len(others)]][kind] += 1
+
+    # DELAY CELLS
+    # The least-margin hold endpoints at FF, each to its nearest cluster, one delay cell for every few.
+    least = {}
+    for path in args.hold:
+        for row in read_table(path, ["endpoint", "slack_ps", "x_um", "y_um"]):
+            slack = float(row["slack_ps"])
+            if slack < args.hold_limit:
+                previous = least.get(row["endpoint"])
+                if previous is None or slack < previous[0]:
+                    least[row["endpoint"]] = (slack, float(row["x_um"]), float(row["y_um"]))
+    by_cluster = Counter()
+    for slack, x, y in least.values():
+        nearest = min(names, key=lambda name: abs(centres[names.index(name)][0] - x) + abs(centres[names.index(name)][1] - y))
+        by_cluster[nearest] += 1
+    for name, count in by_cluster.items():
+        plan[name]["DLY"] += math.ceil(count / args.endpoints_per_delay)
+    print(f"{SCRIPT}: {len(least)} hold endpoints below {args.hold_limit} ps at FF, "
+          f"{sum(math.ceil(c / args.endpoints_per_delay) for c in by_cluster.values())} delay cells beside them")
+
+    # FLOP CLOCKS
+    rows = [f"# Generated by scripts/spare_plan.py ({args.generator}) from {args.source}; do not edit.",
+            "cluster\tx_um\ty_um\tkind\tmaster\tcount\tclock_net"]
+    if args.flop_clock:
+        chosen_leaf = {name: args.flop_clock for name in names if plan[name]["DFF"]}
+        leaves = {}
+        worst_leaf = None
+    else:
+        chosen_leaf, leaves, worst_leaf = leaf_plan(args, block, plan, names, centres, least)
     for name, (x, y) in zip(names, centres):
         leaf = chosen_leaf.get(name, "-")
         for kind in kinds:
@@ -289,8 +314,11 @@ def main():
                             f"{leaf if kind == 'DFF' else '-'}")
     Path(args.out).write_text("\n".join(rows) + "\n")
 
-    print(f"{SCRIPT}: {len(leaves)} ungated leaf nets of clk; the farthest from its cluster is {worst_leaf[2]}, "
-          f"whose sinks centre {worst_leaf[0]:.1f} um from {worst_leaf[1]}")
+    if worst_leaf is None:
+        print(f"{SCRIPT}: every spare flop on the {args.flop_clock} port net, for the tree to take as a sink")
+    else:
+        print(f"{SCRIPT}: {len(leaves)} ungated leaf nets of clk; the farthest from its cluster is {worst_leaf[2]}, "
+              f"whose sinks centre {worst_leaf[0]:.1f} um from {worst_leaf[1]}")
     totals = Counter()
     for name in names:
         totals.update(plan[name])

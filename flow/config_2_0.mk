@@ -1,0 +1,30 @@
+# RELEASE 2.0
+# Release 2.0 lays out release 1.5's function again for the column slot: its own outline, floorplan, pins,
+# spare plan and clock tree stages. The rest comes from the 1.0 GHz part's settings, whose stages stay as
+# they are, since releases 1.0 to 1.5 rebuild from them.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# FLOORPLAN
+# 48% of the 1.0 GHz part's cells and macros (10,001.7 um2) at 2:1, long axis north-south: a core of 1,890
+# sites by 756 rows (102.060 x 204.120 um) with the part's core margins.
+export DIE_AREA  = 0 0 106.130 208.475
+export CORE_AREA = 2.052 2.160 104.112 206.280
+# The register files stand against the north edge and the banks in the south half (run 030 compares this
+# with the banks against the north edge: 5% less wire, 1 overflowed track at global route against 18).
+export FLOORPLAN_ARRANGEMENT = banks_south
+
+# MACROS AND PINS
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place_2_0.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pin_place_2_0.tcl
+
+# CLOCK TREE
+export PRE_CTS_TCL  = $(FLOW_DIR)/cts_pre_2_0.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post_2_0.tcl
+export SPARE_PLAN_FILE = $(abspath $(FLOW_DIR)/spare_plan_2_0.tsv)
+export SPARE_TIE_MASTER = TIELOx1_ASAP7_75t_L
+export MACRO_CLIMB_LEVELS = 2
+
+# HOLD
+# As in release 1.5: the stages keep the part's margin, and the hold round on the routed layout reads the
+# port budgets again on the extraction and raises every end to this one.
+export ECO_HOLD_SLACK_MARGIN = 12
