@@ -39,7 +39,7 @@ include tools/scan_shift.mk
 include tools/reset_check.mk
 include tools/eco2.mk
 
-.PHONY: hold-profile-2.0 spare-plan-2.0 release-2.0-views release-views-2.0 release-2.0-signoff release-2.0-power-ss release-2.0-checks check-bad-floorplans check-strip-as-column signoff-2.0 release-1.5-view-check power-plan spare-plan-1.5 macros-1.5 finder-wire-delay finder-1.5 gate-picture rel15-src release-1.5-views release-views-1.5 release-1.5-checks signoff-1.5 release-1.5-signoff eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
+.PHONY: floorplan-compare-2.0 hold-profile-2.0 spare-plan-2.0 release-2.0-views release-views-2.0 release-2.0-signoff release-2.0-power-ss release-2.0-checks check-bad-floorplans check-strip-as-column signoff-2.0 release-1.5-view-check power-plan spare-plan-1.5 macros-1.5 finder-wire-delay finder-1.5 gate-picture rel15-src release-1.5-views release-views-1.5 release-1.5-checks signoff-1.5 release-1.5-signoff eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
 all: route
 
@@ -1015,6 +1015,37 @@ REL20 = BUILD=$(REL20_BUILD) FLOW_CONFIG=flow/config_2_0.mk RTL_FILES="$(REL15_R
 rel20-%: rel15-src
 	$(MAKE) --no-print-directory $* $(REL20)
 
+# RELEASE 2.0: FLOORPLAN COMPARISON
+# Both macro arrangements laid out to the router without spares, each in a build folder of its own, with the
+# figures that chose between them and a picture of each.
+REL20_ARRANGEMENTS = banks_north banks_south
+
+floorplan-compare-2.0: rel15-src
+	for arrangement in $(REL20_ARRANGEMENTS); do \
+	  $(MAKE) --no-print-directory $(REL20) BUILD=build/rel20-$$arrangement FLOORPLAN_ARRANGEMENT=$$arrangement \
+	    SPARE_PLAN_FILE=$(abspath tests/cases/floorplan/no_spares.tsv) \
+	    EXTRA_CTS_FILES="$(REL20_CTS_FILES) tests/cases/floorplan/no_spares.tsv $(SPARE_KINDS)" \
+	    build/rel20-$$arrangement/routed/$(DESIGN).def || exit 1; \
+	  mkdir -p build/rel20-$$arrangement/pictures; \
+	  $(OPENROAD) -python -exit scripts/unit_picture.py --def build/rel20-$$arrangement/routed/$(DESIGN).def \
+	    --out build/rel20-$$arrangement/pictures/units.json > build/rel20-$$arrangement/pictures/units.log 2>&1 || exit 1; \
+	  $(KLAYOUT_PYTHON) scripts/unit_picture_draw.py build/rel20-$$arrangement/pictures/units.json \
+	    --out build/rel20-$$arrangement/pictures/layout_units.png || exit 1; \
+	  QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(abspath build/rel20-$$arrangement/routed/$(DESIGN).def) \
+	    PICTURE_OUT=$(abspath build/rel20-$$arrangement/pictures/congestion.png) \
+	    $(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/congestion_picture.tcl \
+	    > build/rel20-$$arrangement/pictures/congestion.log 2>&1 || { tail -5 build/rel20-$$arrangement/pictures/congestion.log; exit 1; }; \
+	done
+	magick $(foreach arrangement,$(REL20_ARRANGEMENTS),\( build/rel20-$(arrangement)/pictures/layout_units.png -resize 600x \) \
+	  \( build/rel20-$(arrangement)/pictures/congestion.png -resize 400x \)) -background white -gravity north +append \
+	  +dither -colors 64 PNG8:build/rel20-banks_south/pictures/floorplan_compare.png
+	for arrangement in $(REL20_ARRANGEMENTS); do logs=build/rel20-$$arrangement/orfs/logs/asap7/$(DESIGN)/base; \
+	  echo "$$arrangement: placement HPWL $$(grep -h 'Final HPWL' $$logs/3_3_place_gp.log | tail -1 | awk '{print $$NF}') um," \
+	    "global route $$(grep -A11 'Final congestion report' $$logs/5_1_grt.log | awk '/^Total/ {print $$NF}') overflowed tracks," \
+	    "worst setup $$(grep -A3 'report_worst_slack' build/rel20-$$arrangement/orfs/reports/asap7/$(DESIGN)/base/5_global_route.rpt | awk '/worst slack/ {print $$NF}') ps," \
+	    "hold buffers $$(grep -h 'hold buffers' $$logs/4_1_cts.log $$logs/5_1_grt.log | awk '{sum += $$4} END {print sum}')," \
+	    "routed wire $$(grep -h 'Total wire length =' $$logs/5_2_route.log | tail -1 | awk '{print $$(NF-1)}') um"; done
+
 # RELEASE 2.0: TRIAL LAYOUT AND HOLD PROFILE
 # The delay-cell spares stand by the hold endpoints at FF, and the spares go in before the tree, so the
 # profile comes from a trial layout: release 2.0's flow with a plan that has no profile. The profile is
@@ -1426,6 +1457,9 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory g1100-ci-flow
 	$(MAKE) --no-print-directory g1100-check-floorplan
+	$(MAKE) --no-print-directory rel20-check-floorplan
+	$(MAKE) --no-print-directory rel20-check-bad-floorplans
+	$(MAKE) --no-print-directory check-strip-as-column
 	$(MAKE) --no-print-directory check-bad-inputs
 	$(MAKE) --no-print-directory check-spare-inputs
 	$(MAKE) --no-print-directory reset-check RESET_CHECK_DIR=$(BUILD)/ci/reset-check

@@ -27,7 +27,7 @@ INK = 0x202020
 DBU = 0.001
 TEXT = 2.6                    # legend text height, um
 MACRO_TEXT = 1.7
-LEGEND_COLUMNS = 3
+LEGEND_COLUMN_UM = 95.0        # least width of a legend column
 
 
 def fail(message):
@@ -105,8 +105,9 @@ def main():
     # LEGEND
     # The legend sits under the die in columns, so no text covers the block.
     entries = [name for name in COLORS if drawn.get(name)]
-    rows = -(-len(entries) // LEGEND_COLUMNS)
-    column_width = die.width() / LEGEND_COLUMNS
+    columns = max(1, int(die.width() // LEGEND_COLUMN_UM))
+    rows = -(-len(entries) // columns)
+    column_width = die.width() / columns
     step = TEXT * 1.8
     legend_top = die.bottom - 4.0
     for index, name in enumerate(entries):
@@ -115,8 +116,11 @@ def main():
         y = legend_top - (row + 1) * step
         shapes(name).insert(db.DBox(x, y, x + TEXT * 1.6, y + TEXT))
         shapes("label").insert(text(f"{name} ({drawn[name]:,} cells)", x + TEXT * 2.2, y, TEXT))
-    title = f"{data['design']}: standard cells by unit, macros outlined in grey"
-    shapes("label").insert(text(title, die.left, die.top + 2.0, TEXT))
+    title = [f"{data['design']}: standard cells by unit, macros outlined in grey"]
+    if text(title[0], 0, 0, TEXT).bbox().width() * DBU > die.width():
+        title = [f"{data['design']}: standard cells by unit,", "macros outlined in grey"]
+    for line, words in enumerate(reversed(title)):
+        shapes("label").insert(text(words, die.left, die.top + 2.0 + line * step, TEXT))
     legend_bottom = legend_top - (rows + 0.6) * step
 
     # DRAWING
@@ -147,7 +151,8 @@ def main():
         view.insert_layer(view.end_layers(), props)
 
     margin = 3.0
-    target = db.DBox(die.left - margin, legend_bottom - margin, die.right + margin, die.top + TEXT + 4.0 + margin)
+    target = db.DBox(die.left - margin, legend_bottom - margin, die.right + margin,
+                     die.top + TEXT + 4.0 + (len(title) - 1) * step + margin)
     height = round(args.width * target.height() / target.width())
     args.out.parent.mkdir(parents=True, exist_ok=True)
     view.save_image_with_options(str(args.out), args.width, height, 0, 2, 0, target, False)
