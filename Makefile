@@ -1128,28 +1128,6 @@ release-2.0-checks: release-2.0-views $(BUILD)/floorplan/$(DESIGN).def $(REL15_C
 	@echo "congestion: $$(grep '^route_congestion:' $(REL15_CONGESTION))"
 	@echo "flow's global route at its own adjustment: $$(grep -A11 'Final congestion report' $(ORFS_DIR)/logs/asap7/$(DESIGN)/base/5_1_grt.log | grep '^Total')"
 
-# Each bad copy of release 2.0's placement must fail the floorplan check at its own step.
-check-bad-floorplans: $(DETAILED_DEF) $(FLOORPLAN_DEF)
-	@mkdir -p $(BUILD)/ci/floorplan-cases
-	python3 tests/cases/checks/make_floorplan_cases.py $(DETAILED_DEF) $(BUILD)/ci/floorplan-cases
-	for case in north_port:"port ray_data\[3\] is on the north edge, planned west" \
-	  regfile_r180:"u_ray_queue.u_regfile_lo.u_mem stands R180, where only R0 and MY are planned" \
-	  bus_order:"ray_data\[3\] follows ray_data\[4\] out of order on the west edge"; do \
-	  name=$${case%%:*}; log=$(BUILD)/ci/floorplan-cases/$$name.log; \
-	  if $(CHECK_PYTHON) scripts/check_floorplan.py --def $(BUILD)/ci/floorplan-cases/$$name.def --floorplan $(FLOORPLAN_DEF) \
-	    --settings flow/config.mk $(FLOW_CONFIG) --chains $(RESULTS)/3_scan_chains.json --slot column --aspect 2 > $$log 2>&1; then \
-	    echo "check_floorplan passed the bad layout $$name"; exit 1; fi; \
-	  grep -q "^FAIL .*$${case#*:}" $$log || { echo "$$name failed for another reason:"; grep FAIL $$log; exit 1; }; \
-	  echo "$$name: $$(grep '^FAIL' $$log)"; done
-
-# The strip's placement fails the column slot's aspect.
-check-strip-as-column: $(DETAILED_DEF) $(FLOORPLAN_DEF)
-	@mkdir -p $(BUILD)/ci
-	if $(CHECK_PYTHON) scripts/check_floorplan.py --def $(DETAILED_DEF) --floorplan $(FLOORPLAN_DEF) --settings flow/config.mk \
-	  --chains $(RESULTS)/3_scan_chains.json --slot column --aspect 2 > $(BUILD)/ci/strip_as_column.log 2>&1; then \
-	  echo "check_floorplan passed the strip as a column"; exit 1; fi
-	grep -q "^FAIL     core aspect: .* north-south, target 2.0:1 within 2%" $(BUILD)/ci/strip_as_column.log
-
 signoff-2.0: rel15-src
 	$(MAKE) --no-print-directory spare-plan-2.0
 	$(MAKE) --no-print-directory rel20-release-2.0-views
@@ -1415,6 +1393,28 @@ check-floorplan: $(DETAILED_DEF) $(FLOORPLAN_DEF)
 	$(CHECK_PYTHON) scripts/check_floorplan.py --def $(DETAILED_DEF) --floorplan $(FLOORPLAN_DEF) \
 	  --settings flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) --chains $(RESULTS)/3_scan_chains.json \
 	  --slot $(FLOORPLAN_SLOT) --aspect $(FLOORPLAN_ASPECT)
+
+# Each bad copy of release 2.0's placement must fail the floorplan check at its own step.
+check-bad-floorplans: $(DETAILED_DEF) $(FLOORPLAN_DEF)
+	@mkdir -p $(BUILD)/ci/floorplan-cases
+	python3 tests/cases/checks/make_floorplan_cases.py $(DETAILED_DEF) $(BUILD)/ci/floorplan-cases
+	for case in north_port:"port ray_data\[3\] is on the north edge, planned west" \
+	  regfile_r180:"u_ray_queue.u_regfile_lo.u_mem stands R180, where only R0 and MY are planned" \
+	  bus_order:"ray_data\[3\] follows ray_data\[4\] out of order on the west edge"; do \
+	  name=$${case%%:*}; log=$(BUILD)/ci/floorplan-cases/$$name.log; \
+	  if $(CHECK_PYTHON) scripts/check_floorplan.py --def $(BUILD)/ci/floorplan-cases/$$name.def --floorplan $(FLOORPLAN_DEF) \
+	    --settings flow/config.mk $(FLOW_CONFIG) --chains $(RESULTS)/3_scan_chains.json --slot column --aspect 2 > $$log 2>&1; then \
+	    echo "check_floorplan passed the bad layout $$name"; exit 1; fi; \
+	  grep -q "^FAIL .*$${case#*:}" $$log || { echo "$$name failed for another reason:"; grep FAIL $$log; exit 1; }; \
+	  echo "$$name: $$(grep '^FAIL' $$log)"; done
+
+# The strip's placement fails the column slot's aspect.
+check-strip-as-column: $(DETAILED_DEF) $(FLOORPLAN_DEF)
+	@mkdir -p $(BUILD)/ci
+	if $(CHECK_PYTHON) scripts/check_floorplan.py --def $(DETAILED_DEF) --floorplan $(FLOORPLAN_DEF) --settings flow/config.mk \
+	  --chains $(RESULTS)/3_scan_chains.json --slot column --aspect 2 > $(BUILD)/ci/strip_as_column.log 2>&1; then \
+	  echo "check_floorplan passed the strip as a column"; exit 1; fi
+	grep -q "^FAIL     core aspect: .* north-south, target 2.0:1 within 2%" $(BUILD)/ci/strip_as_column.log
 
 # Each own check must reject its bad input in tests/cases/checks.
 check-bad-inputs:
