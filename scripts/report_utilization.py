@@ -9,19 +9,25 @@ SCRIPT = "report_utilization"
 BANK = "fakeram7_256x32"
 
 
-def clipped(box, left, right):
-    width = min(box[2], right) - max(box[0], left)
-    return max(width, 0.0) * (box[3] - box[1])
+def clipped(box, low, high, axis):
+    """Area of a box between low and high along x (axis 0) or y (axis 1)."""
+    span = min(box[axis + 2], high) - max(box[axis], low)
+    return max(span, 0.0) * (box[3 - axis] - box[1 - axis])
 
 
 def regions_from_banks(block, core):
-    """West, bank group W, centre, bank group E and east, split at the banks."""
+    """West, bank group W, centre, bank group E and east, split at the banks. On a core taller than wide,
+    north of the banks, the banks' rows and south of them."""
     banks = sorted(
         (inst for inst in block.getInsts() if inst.getMaster().getName() == BANK),
         key=lambda inst: inst.getBBox().xMin(),
     )
     if len(banks) < 2:
         return None
+    if core[3] - core[1] > core[2] - core[0]:
+        top = layout_db.microns(block, max(inst.getBBox().yMax() for inst in banks))
+        bottom = layout_db.microns(block, min(inst.getBBox().yMin() for inst in banks))
+        return [("south", core[1], bottom), ("banks", bottom, top), ("north", top, core[3])]
     half = len(banks) // 2
     edges = []
     for group in (banks[:half], banks[half:]):
@@ -62,18 +68,20 @@ def main():
         layout_db.fail(SCRIPT, f"{len(unplaced)} instances are not placed, such as {unplaced[0]}")
 
     regions = regions_from_banks(block, core)
+    axis = 1 if core[3] - core[1] > core[2] - core[0] else 0
     if regions is None:
         step = (core[2] - core[0]) / args.slices
         regions = [(f"slice {n}", core[0] + n * step, core[0] + (n + 1) * step) for n in range(args.slices)]
 
-    print(f"{'region':14} {'x from':>8} {'x to':>8} {'cells um2':>10} {'macros um2':>11} {'utilization':>12}")
+    letter = "xy"[axis]
+    print(f"{'region':14} {letter + ' from':>8} {letter + ' to':>8} {'cells um2':>10} {'macros um2':>11} {'utilization':>12}")
     overfull = []
     for name, left, right in regions:
-        area = (right - left) * (core[3] - core[1])
+        area = (right - left) * (core[3 - axis] - core[1 - axis])
         if area <= 0:
             layout_db.fail(SCRIPT, f"region {name} from {left:.2f} to {right:.2f} um is empty")
-        cells = sum(clipped(b, left, right) for b, is_macro in shapes if not is_macro)
-        macros = sum(clipped(b, left, right) for b, is_macro in shapes if is_macro)
+        cells = sum(clipped(b, left, right, axis) for b, is_macro in shapes if not is_macro)
+        macros = sum(clipped(b, left, right, axis) for b, is_macro in shapes if is_macro)
         percent = 100.0 * (cells + macros) / area
         if percent > 100.0:
             overfull.append(name)
@@ -81,7 +89,7 @@ def main():
 
     cells = sum((b[2] - b[0]) * (b[3] - b[1]) for b, is_macro in shapes if not is_macro)
     macros = sum((b[2] - b[0]) * (b[3] - b[1]) for b, is_macro in shapes if is_macro)
-    print(f"{'core':14} {core[0]:8.2f} {core[2]:8.2f} {cells:10.1f} {macros:11.1f} "
+    print(f"{'core':14} {core[axis]:8.2f} {core[axis + 2]:8.2f} {cells:10.1f} {macros:11.1f} "
           f"{100.0 * (cells + macros) / core_area:11.1f}%")
     if overfull:
         layout_db.fail(SCRIPT, f"cells overlap in {', '.join(overfull)}")
