@@ -39,7 +39,7 @@ include tools/scan_shift.mk
 include tools/reset_check.mk
 include tools/eco2.mk
 
-.PHONY: floorplan-compare-2.0 hold-profile-2.0 spare-plan-2.0 release-2.0-views release-views-2.0 release-2.0-signoff release-2.0-power-ss release-2.0-checks check-bad-floorplans check-strip-as-column signoff-2.0 release-1.5-view-check power-plan spare-plan-1.5 macros-1.5 finder-wire-delay finder-1.5 gate-picture rel15-src release-1.5-views release-views-1.5 release-1.5-checks signoff-1.5 release-1.5-signoff eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
+.PHONY: column-check release-2.0-view-check floorplan-compare-2.0 hold-profile-2.0 spare-plan-2.0 release-2.0-views release-views-2.0 release-2.0-signoff release-2.0-power-ss release-2.0-checks check-bad-floorplans check-strip-as-column signoff-2.0 release-1.5-view-check power-plan spare-plan-1.5 macros-1.5 finder-wire-delay finder-1.5 gate-picture rel15-src release-1.5-views release-views-1.5 release-1.5-checks signoff-1.5 release-1.5-signoff eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
 all: route
 
@@ -1113,6 +1113,11 @@ release-views-2.0: rel20-release-2.0-views
 release-2.0-signoff:
 	$(call release_signoff,$(ECO_RESULTS),$(REL15_ECO_VIEWS),$(RTL_FILES),$(SYNTH_DIR)/stages,$(BUILD),$(SIGNOFF_CONFIG),$(DESIGN)-2.0)
 
+# The column slot's context reads release 2.0's views back between its west and east neighbours.
+release-2.0-view-check: release-2.0-views
+	$(MAKE) --no-print-directory column-check $(REL15_ECO_VIEW_ARGS) VIEW_CHECK_DEF=$(ECO_RESULTS)/6_final.def \
+	  VIEW_CHECK_DIR=$(BUILD)/view-check
+
 # Sign-off's power and drop checks at SS, for the integration notes
 release-2.0-power-ss:
 	signoff run $(SIGNOFF_CONFIG) -D power_corner=SS --only power,ir --out $(BUILD)/signoff-power-ss
@@ -1272,6 +1277,43 @@ view-check: $(VIEW_CHECK_TABLES)
 	python3 tests/context/compare_slack.py --tolerance $(VIEW_CHECK_TOLERANCE) \
 	  $(foreach corner,$(VIEW_CHECK_CORNERS),--pair $(view_check_library_$(corner)) \
 	  $(VIEW_CHECK_DIR)/block_$(corner).tsv $(VIEW_CHECK_DIR)/context_$(corner).tsv) | tee $(VIEW_CHECK_DIR)/compare.log
+
+# COLUMN CHECK
+# The view check in the column slot's context: the block between a west and an east neighbour whose pins
+# face its links, with the view check's block tables (tests/context/README.rst).
+COLUMN_CHECK_DIR ?= $(VIEW_CHECK_DIR)/column
+COLUMN_CHECK_NEIGHBOURS = $(COLUMN_CHECK_DIR)/neighbours.lef
+
+$(COLUMN_CHECK_NEIGHBOURS): $(VIEWS)/$(DESIGN).lef tests/context/neighbour_lef.py
+	@mkdir -p $(@D)
+	python3 tests/context/neighbour_lef.py --lef $< --cell $(DESIGN) --out $@
+
+$(COLUMN_CHECK_DIR)/pins.log: $(VIEW_CHECK_NETLIST) $(COLUMN_CHECK_NEIGHBOURS) $(VIEWS)/$(DESIGN).lef \
+  tests/context/column_pins.tcl tests/context/column_die.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEF=$(VIEWS)/$(DESIGN).lef NEIGHBOUR_LEF=$(COLUMN_CHECK_NEIGHBOURS) \
+	  CONTEXT_NETLIST=$(VIEW_CHECK_NETLIST) \
+	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit tests/context/column_pins.tcl > $@.tmp 2>&1 \
+	  || { sed -n '/^link/,$$p' $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(COLUMN_CHECK_DIR)/context_%.tsv: $(VIEW_CHECK_NETLIST) $(COLUMN_CHECK_NEIGHBOURS) $(VIEWS)/$(DESIGN).lef \
+  $(VIEWS)/$(DESIGN)_%.lib $(VIEW_CHECK_DIR)/reference_%.tsv tests/context/context_column_slack.tcl \
+  tests/context/column_die.tcl $(VIEW_CHECK_SDC) tests/context/port_slack.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) CONTEXT_CORNER=$(view_check_library_$*) BLOCK_LEF=$(VIEWS)/$(DESIGN).lef \
+	  BLOCK_LIB=$(VIEWS)/$(DESIGN)_$*.lib NEIGHBOUR_LEF=$(COLUMN_CHECK_NEIGHBOURS) \
+	  CONTEXT_NETLIST=$(VIEW_CHECK_NETLIST) CONTEXT_SDC=$(VIEW_CHECK_SDC) \
+	  REFERENCE_ARRIVAL=$(VIEW_CHECK_DIR)/reference_$*.tsv SLACK_OUT=$@.tmp \
+	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit tests/context/context_column_slack.tcl \
+	  > $(COLUMN_CHECK_DIR)/context_$*.log 2>&1 || { tail -5 $(COLUMN_CHECK_DIR)/context_$*.log; exit 1; }
+	mv $@.tmp $@
+
+# The pin check runs first, and the slack comparison only on a LEF that passes it.
+column-check: $(COLUMN_CHECK_DIR)/pins.log $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_CHECK_DIR)/block_$(corner).tsv \
+  $(COLUMN_CHECK_DIR)/context_$(corner).tsv)
+	@sed -n '/^link/,$$p' $<
+	python3 tests/context/compare_slack.py --tolerance $(VIEW_CHECK_TOLERANCE) \
+	  $(foreach corner,$(VIEW_CHECK_CORNERS),--pair $(view_check_library_$(corner)) \
+	  $(VIEW_CHECK_DIR)/block_$(corner).tsv $(COLUMN_CHECK_DIR)/context_$(corner).tsv) | tee $(COLUMN_CHECK_DIR)/compare.log
 
 # CLOSURE REPORT
 # Margins by path class, hold near zero, the clock tree and the macro clocks, for each mode at each corner.
