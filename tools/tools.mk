@@ -13,12 +13,16 @@ PNR_EXE := $(shell command -v laypnr)
 # (+4.1 ps) to the margin. The clock tree and global route stages give this to every repair.
 HOLD_REPAIR_ARGS = -hold_missed_only
 
+# The tree builder spends register skew on data paths unless this option bounds it. A release's settings give
+# the limit after it (flow/config_2_0.mk); the releases that set no CTS_ARGS never read it.
+CTS_SKEW_OPTION = -max_skew
+
 # The flow rewrites DONT_USE_CELLS from the platform, so ours goes on its command line. Its stages are
 # named together on one command line and must run in order, so it runs serially under make -j.
 ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(ORFS_DIR)) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) FLOW_SDC=$(abspath $(FLOW_SDC)) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)' HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' \
+  DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)' HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' CTS_SKEW_OPTION='$(CTS_SKEW_OPTION)' \
   SCAN_INSERT_TCL=$(abspath $(SCAN_INSERT_TCL)) SCAN_STITCH_TCL=$(abspath $(SCAN_STITCH_TCL))
 
 # EQUIVALENCE
