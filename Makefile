@@ -39,7 +39,7 @@ include tools/scan_shift.mk
 include tools/reset_check.mk
 include tools/eco2.mk
 
-.PHONY: column-check release-2.0-view-check floorplan-compare-2.0 hold-profile-2.0 spare-plan-2.0 release-2.0-views release-views-2.0 release-2.0-signoff release-2.0-power-ss release-2.0-checks check-bad-floorplans check-strip-as-column signoff-2.0 release-1.5-view-check power-plan spare-plan-1.5 macros-1.5 finder-wire-delay finder-1.5 gate-picture rel15-src release-1.5-views release-views-1.5 release-1.5-checks signoff-1.5 release-1.5-signoff eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
+.PHONY: signoff-2.0-tables macros-2.0 finder-2.0 release-2.0-pictures signoff-stream-rel14 signoff-stream-rel20 column-check release-2.0-view-check floorplan-compare-2.0 hold-profile-2.0 spare-plan-2.0 release-2.0-views release-views-2.0 release-2.0-signoff release-2.0-power-ss release-2.0-checks check-bad-floorplans check-strip-as-column signoff-2.0 release-1.5-view-check power-plan spare-plan-1.5 macros-1.5 finder-wire-delay finder-1.5 gate-picture rel15-src release-1.5-views release-views-1.5 release-1.5-checks signoff-1.5 release-1.5-signoff eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
 all: route
 
@@ -48,11 +48,12 @@ $(shell mkdir -p build/)
 
 # STAMPS
 # A stage runs again only when the content of its inputs changes: each stamp holds their hashes and the
-# settings, and is rewritten only when these differ.
+# settings, and is rewritten only when these differ. The new hashes go to a file of the shell's own, since
+# two streams of make signoff may weigh one stamp at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(strip $(1))'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(sort $(filter-out FORCE,$^)); echo '$(strip $(1))'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 FLOW_COMMON = flow/config.mk $(FLOW_CONFIG) tools/tools.mk flow/parasitics.tcl
@@ -999,6 +1000,54 @@ $(MACRO_DIR)/%.log: scripts/closure_report.tcl constraints/func.sdc $$(macro_def
 macros-1.5: $(MACRO_TABLES) scripts/macro_slack.py
 	python3 scripts/macro_slack.py --release 1.4 $(MACRO_DIR)/rel14 --release 1.5 $(MACRO_DIR)/rel15 | tee $(MACRO_DIR)/macros.txt
 
+# Release 2.0's macro clocks and pins beside releases 1.4 and 1.5
+macro_def_rel20 = $(REL20_BUILD)/eco-results/6_final.def
+macro_spef_rel20 = build/signoff/$(DESIGN)-2.0/parasitics
+MACRO_TABLES_2_0 = $(foreach corner,SS TT FF,$(MACRO_DIR)/rel20/slack_$(corner).tsv $(MACRO_DIR)/rel20/clocks_$(corner).log)
+
+macros-2.0: $(MACRO_TABLES) $(MACRO_TABLES_2_0) scripts/macro_slack.py
+	python3 scripts/macro_slack.py --release 1.4 $(MACRO_DIR)/rel14 --release 1.5 $(MACRO_DIR)/rel15 \
+	  --release 2.0 $(MACRO_DIR)/rel20 | tee $(MACRO_DIR)/macros_2_0.txt
+
+# SPARE FINDER ON RELEASE 2.0
+# The 30 least-margin hold endpoints at FF of release 2.0's final layout, each given a delay cell at its
+# register and weighed by its setup slack at SS, against release 2.0's spares. As on release 1.5, a gate
+# that finds no spare within the reserve is a finding about the spare set, which the log keeps.
+finder_def_rel20 = $(REL20_BUILD)/eco-results/6_final.def
+finder_spef_rel20 = build/signoff/$(DESIGN)-2.0/parasitics/SS.spef
+
+$(FINDER_DIR)/rel20_hold_%.tsv: $(finder_def_rel20) build/signoff/$(DESIGN)-2.0/parasitics/FF.spef scripts/hold_profile.tcl \
+  constraints/%.sdc
+	@mkdir -p $(@D)
+	PROFILE_DEF=$(finder_def_rel20) PROFILE_SPEF=build/signoff/$(DESIGN)-2.0/parasitics/FF.spef PROFILE_SDC=constraints/$*.sdc \
+	  PROFILE_MODE=$* PROFILE_CORNER=FF PROFILE_LIMIT=30 PROFILE_OUT=$@.tmp PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/hold_profile.tcl > $(@D)/rel20_hold_$*.log 2>&1 \
+	  || { tail -5 $(@D)/rel20_hold_$*.log; exit 1; }
+	@grep -q '^HOLD PROFILE END' $(@D)/rel20_hold_$*.log || { echo "$*: the profile did not finish"; exit 1; }
+	mv $@.tmp $@
+
+$(FINDER_DIR)/rel20_endpoints.txt: $(FINDER_DIR)/rel20_hold_func.tsv
+	awk -F'\t' 'NR > 1 && $$1 ~ /\/D$$/' $< | sort -t$$'\t' -k2,2g | head -30 | cut -f1 > $@
+	@test "$$(wc -l < $@)" = 30 || { echo "fewer than 30 endpoints below 30 ps at FF in $<"; exit 1; }
+
+$(FINDER_DIR)/paths_rel20_SS.tsv: $(FINDER_DIR)/rel20_endpoints.txt scripts/spare_wire_delay.tcl constraints/func.sdc \
+  $(finder_def_rel20) $(finder_spef_rel20)
+	WIRE_DEF=$(finder_def_rel20) WIRE_SPEF=$(finder_spef_rel20) WIRE_SDC=constraints/func.sdc WIRE_CORNER=SS WIRE_PINS=$< \
+	  WIRE_OUT=$@.tmp PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -threads 1 -exit scripts/spare_wire_delay.tcl \
+	  > $(@D)/paths_rel20_SS.log 2>&1 || { tail -5 $(@D)/paths_rel20_SS.log; exit 1; }
+	mv $@.tmp $@
+
+$(FINDER_DIR)/rel20_gates.tsv: $(FINDER_DIR)/paths_rel20_SS.tsv scripts/delay_targets.py
+	python3 scripts/delay_targets.py --endpoints $(FINDER_DIR)/rel20_endpoints.txt --paths $< --def $(finder_def_rel20) \
+	  --delay-ps $(FINDER_DELAY_PS) --gates $@ --slack $(FINDER_DIR)/rel20_slack.tsv
+
+finder-2.0: $(FINDER_DIR)/rel20_gates.tsv
+	python3 scripts/spare_finder.py --spares views/2.0/$(DESIGN)_spares.tsv --gates $< --slack $(FINDER_DIR)/rel20_slack.tsv \
+	  --wire-ps-per-um $(FINDER_WIRE_PS_PER_UM) --setup-reserve-ps $(FINDER_SETUP_RESERVE_PS) \
+	  --out $(FINDER_DIR)/rel20_spares.tsv > $(FINDER_DIR)/rel20_finder.log 2>&1 \
+	  || grep -q '^spare_finder: FAIL: [0-9]* of 30 gates found no spare$$' $(FINDER_DIR)/rel20_finder.log
+	grep '^spare_finder:' $(FINDER_DIR)/rel20_finder.log
+
 # RELEASE 2.0: LAYOUT
 # Release 2.0 is release 1.5's patched RTL laid out anew for the column slot, in a build folder of its own,
 # with its own flow settings, floorplan, pins, spare plan and clock tree stages, and release 1.5's hold
@@ -1006,7 +1055,7 @@ macros-1.5: $(MACRO_TABLES) scripts/macro_slack.py
 REL20_BUILD = build/rel20
 REL20_SIGNOFF_CONFIG = signoff/$(DESIGN)_2_0.toml
 REL20_SPARE_PLAN = flow/spare_plan_2_0.tsv
-REL20_CTS_FILES = flow/cts_pre_2_0.tcl flow/cts_post_2_0.tcl
+REL20_CTS_FILES = flow/cts_pre_1_5.tcl flow/cts_post_2_0.tcl
 REL20 = BUILD=$(REL20_BUILD) FLOW_CONFIG=flow/config_2_0.mk RTL_FILES="$(REL15_RTL_FILES)" \
   SIGNOFF_CONFIG=$(REL20_SIGNOFF_CONFIG) RELEASE_VIEW_DIR=views/2.0 ECO_SCRIPT=flow/eco_1_5.tcl \
   GRADE_FLOORPLAN_FILES="flow/regions_2_0.tcl flow/macro_place_2_0.tcl flow/pin_place_2_0.tcl" \
@@ -1139,6 +1188,13 @@ signoff-2.0: rel15-src
 	$(MAKE) --no-print-directory rel20-release-2.0-signoff
 	$(MAKE) --no-print-directory rel20-release-2.0-power-ss
 	$(MAKE) --no-print-directory rel20-release-2.0-checks
+	$(MAKE) --no-print-directory rel20-release-2.0-view-check
+	$(MAKE) --no-print-directory rel20-release-2.0-pictures
+
+# Tables that read releases 1.4 and 1.5's sign-off folders too, after those releases
+signoff-2.0-tables:
+	$(MAKE) --no-print-directory macros-2.0
+	$(MAKE) --no-print-directory finder-2.0
 
 # THE 1.1 GHZ GRADE
 # The grade lays out release 1.1's patched RTL again at 0.909 ns, in a build folder of its own, with its own
@@ -1387,6 +1443,14 @@ $(PICTURE_DIR)/layout_gates.png: $(ECO_RESULTS)/6_final.gds scripts/gate_picture
 
 gate-picture: $(PICTURE_DIR)/layout_gates.png
 
+# Release 2.0's routed layout by unit, and its macro clock gates and spares
+release-2.0-pictures: $(ECO_RESULTS)/6_final.gds scripts/unit_picture.py scripts/unit_picture_draw.py scripts/gate_picture.tcl
+	@mkdir -p $(PICTURE_DIR)
+	$(OPENROAD) -python -exit scripts/unit_picture.py --def $(ECO_RESULTS)/6_final.def --out $(PICTURE_DIR)/units.json \
+	  > $(PICTURE_DIR)/units.log 2>&1 || { tail -5 $(PICTURE_DIR)/units.log; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/unit_picture_draw.py $(PICTURE_DIR)/units.json --out $(PICTURE_DIR)/layout_units.png
+	$(MAKE) --no-print-directory $(PICTURE_DIR)/layout_gates.png
+
 # CI: SYNTHESIS TO GLOBAL PLACEMENT
 CI_DIR = $(BUILD)/ci
 
@@ -1526,14 +1590,26 @@ endef
 ECO1_SIGNOFF_CONFIG = signoff/$(DESIGN)_1_1.toml
 ECO2_SIGNOFF_CONFIG = signoff/$(DESIGN)_1_4.toml
 
-# The releases, one after the other, each from its own layout.
+# The releases, each from its own layout. Releases 1.0 and 1.1 and every release's sources come first, since
+# the rest build on them. Then two streams run side by side, 1.3 and 1.4 in one and 1.2 and 2.0 in the other,
+# in build folders of their own; release 1.5 and release 2.0's tables read 1.3 and 1.4's sign-off, so they
+# follow.
 signoff:
 	$(MAKE) --no-print-directory signoff-1.0
 	$(MAKE) --no-print-directory signoff-1.1
-	$(MAKE) --no-print-directory signoff-1.2
+	$(MAKE) --no-print-directory rel15-src
+	$(MAKE) --no-print-directory $(SPARE_BUILD)/patch_counts.tsv
+	$(MAKE) --no-print-directory -j2 signoff-stream-rel14 signoff-stream-rel20
+	$(MAKE) --no-print-directory signoff-1.5
+	$(MAKE) --no-print-directory signoff-2.0-tables
+
+signoff-stream-rel14:
 	$(MAKE) --no-print-directory signoff-1.3
 	$(MAKE) --no-print-directory signoff-1.4
-	$(MAKE) --no-print-directory signoff-1.5
+
+signoff-stream-rel20:
+	$(MAKE) --no-print-directory signoff-1.2
+	$(MAKE) --no-print-directory signoff-2.0
 
 signoff-1.0: views
 	$(call release_signoff,$(RESULTS),$(VIEWS),$(RTL_FILES),$(SYNTH_DIR)/stages,$(BUILD),$(SIGNOFF_CONFIG),$(DESIGN))
