@@ -18,11 +18,17 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place_2_0.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pin_place_2_0.tcl
 
 # CLOCK TREE
-export PRE_CTS_TCL  = $(FLOW_DIR)/cts_pre_2_0.tcl
+# Release 1.5's stage before the tree, and one of its own after it, which puts each macro's gates behind a buffer
+# beside the tree net that they tap.
+export PRE_CTS_TCL  = $(FLOW_DIR)/cts_pre_1_5.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post_2_0.tcl
 export SPARE_PLAN_FILE = $(abspath $(FLOW_DIR)/spare_plan_2_0.tsv)
 export SPARE_TIE_MASTER = TIELOx1_ASAP7_75t_L
-export MACRO_CLIMB_LEVELS = 2
+# The macro buffers add a stage ahead of each gate, so the gates may climb one level more than release 1.5's.
+export MACRO_CLIMB_LEVELS = 3
+# The tree is balanced to this register skew (ps); without a limit the builder spent 31 ps of it (run 030).
+export CTS_MAX_SKEW = 15
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) $(CTS_SKEW_OPTION) $(CTS_MAX_SKEW)
 
 # HOLD
 # As in release 1.5: the stages keep the part's margin, and the hold round on the routed layout reads the

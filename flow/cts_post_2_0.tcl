@@ -70,9 +70,23 @@ puts "spares: $moved of [llength $::vrs_spare_flops] spare flops moved to a leaf
 foreach spare $::vrs_spare_flops { $spare setDoNotTouch 1 }
 
 # MACRO CLOCK GATES
-# Each macro's gates take the net that feeds the nearest leaf buffer of its clock, the net that a macro
-# clock buffer took in the 1.0 GHz part's stage, so that the gate stands in the buffer's place and the
-# macro is clocked with the registers around it.
+# Each macro's gates hang on a clock buffer of their own, driven from the net that feeds the nearest leaf
+# buffer of its clock. The buffer stands beside the driver of the net that it taps, so that the tree's net
+# carries only a stub and one pin, and the buffer drives the long wire to the gates. Hung on the tree's net
+# directly, as in release 1.5, the wire to the gates loaded nets up to three levels above the leaves and put
+# the registers below them up to 25 ps late (run 030).
+proc vrs_place_beside_driver {buffer} {
+  set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} { error "the net at [$buffer getName] has no driver" }
+  set inst [$driver getInst]
+  lassign [$inst getLocation] x y
+  $buffer setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set buffer_master [$db findMaster $::env(CTS_BUF_LIST)]
 set macro_taps {}
 set macro_of_gate {}
 foreach entry $::vrs_macro_gates {
@@ -83,6 +97,7 @@ set grouped {}
 foreach pin $::vrs_macro_clocks {
   dict lappend grouped [dict get $macro_of_gate [[[lindex $pin 0] getInst] getName]] $pin
 }
+set macro_buffers 0
 dict for {inst_name pins} $grouped {
   lassign [lindex $pins 0] iterm root
   if {![dict exists $leaves $root]} { error "no leaf net of the $root tree found" }
@@ -95,13 +110,17 @@ dict for {inst_name pins} $grouped {
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
-  set inputs {}
-  foreach pin $pins {
-    [lindex $pin 0] connect $parent
-    lappend inputs [lindex $pin 0]
-  }
-  puts [format "cts: %s gated from %s, beside %s" $inst_name [$parent getName] [$leaf_buffer getName]]
-  lappend macro_taps [list $inst_name $inputs]
+
+  set name clkbuf_macro_[incr macro_buffers]_$root
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block clknet_macro_${macro_buffers}_$root]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins { [lindex $pin 0] connect $net }
+  vrs_place_beside_driver $buffer
+  puts [format "cts: %s gated through %s from %s, beside %s" $inst_name $name [$parent getName] [$leaf_buffer getName]]
+  lappend macro_taps [list $inst_name [list [$buffer findITerm A]]]
 }
 global_connect
 detailed_placement
@@ -121,7 +140,8 @@ estimate_parasitics -placement
 # of setup to spare. Each macro's gates therefore move up the tree a level at a time while that raises the
 # worst hold slack at its pins and leaves them MACRO_SETUP_RESERVE of setup, until hold meets the margin
 # without hold buffers, and at most MACRO_CLIMB_LEVELS levels. The slack at the macro pins counts the gate's
-# delay. A gate climbs only nets of the register tree that come from the port ungated.
+# delay. A gate climbs only nets of the register tree that come from the port ungated, and its buffer moves
+# beside each new net's driver.
 proc vrs_macro_slacks {inst_name} {
   set hold ""
   set setup ""
@@ -140,6 +160,7 @@ proc vrs_move_inputs {inputs net} {
   foreach input $inputs {
     $input disconnect
     $input connect $net
+    vrs_place_beside_driver [$input getInst]
   }
 }
 
