@@ -1188,13 +1188,15 @@ signoff-2.0: rel15-src
 	$(MAKE) --no-print-directory rel20-release-2.0-signoff
 	$(MAKE) --no-print-directory rel20-release-2.0-power-ss
 	$(MAKE) --no-print-directory rel20-release-2.0-checks
-	$(MAKE) --no-print-directory rel20-release-2.0-view-check
 	$(MAKE) --no-print-directory rel20-release-2.0-pictures
 
-# Tables that read releases 1.4 and 1.5's sign-off folders too, after those releases
+# Tables that read releases 1.4 and 1.5's sign-off folders too, after those releases. The view check comes
+# last: at SS it holds six ports of release 2.0 outside its tolerance (run 030), and that must not keep the
+# other releases from their checks.
 signoff-2.0-tables:
 	$(MAKE) --no-print-directory macros-2.0
 	$(MAKE) --no-print-directory finder-2.0
+	$(MAKE) --no-print-directory rel20-release-2.0-view-check
 
 # THE 1.1 GHZ GRADE
 # The grade lays out release 1.1's patched RTL again at 0.909 ns, in a build folder of its own, with its own
