@@ -32,5 +32,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 
 # HOLD
 # As in release 1.5: the stages keep the part's margin, and the hold round on the routed layout reads the
-# port budgets again on the extraction and raises every end to this one.
-export ECO_HOLD_SLACK_MARGIN = 12
+# port budgets again on the extraction and raises every end to this one. At release 1.5's 12 ps sign-off
+# read +9.1 ps at FF (scan_in[7] into the brick receiver), below the 9.3 ps goal, since the round's own
+# buffers move the tree that its extraction was taken from (run 030).
+export ECO_HOLD_SLACK_MARGIN = 15
