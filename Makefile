@@ -1001,7 +1001,7 @@ macros-1.5: $(MACRO_TABLES) scripts/macro_slack.py
 	python3 scripts/macro_slack.py --release 1.4 $(MACRO_DIR)/rel14 --release 1.5 $(MACRO_DIR)/rel15 | tee $(MACRO_DIR)/macros.txt
 
 # Release 2.0's macro clocks and pins beside releases 1.4 and 1.5
-macro_def_rel20 = $(REL20_BUILD)/eco-results/6_final.def
+macro_def_rel20 = build/rel20/eco-results/6_final.def
 macro_spef_rel20 = build/signoff/$(DESIGN)-2.0/parasitics
 MACRO_TABLES_2_0 = $(foreach corner,SS TT FF,$(MACRO_DIR)/rel20/slack_$(corner).tsv $(MACRO_DIR)/rel20/clocks_$(corner).log)
 
@@ -1013,7 +1013,7 @@ macros-2.0: $(MACRO_TABLES) $(MACRO_TABLES_2_0) scripts/macro_slack.py
 # The 30 least-margin hold endpoints at FF of release 2.0's final layout, each given a delay cell at its
 # register and weighed by its setup slack at SS, against release 2.0's spares. As on release 1.5, a gate
 # that finds no spare within the reserve is a finding about the spare set, which the log keeps.
-finder_def_rel20 = $(REL20_BUILD)/eco-results/6_final.def
+finder_def_rel20 = build/rel20/eco-results/6_final.def
 finder_spef_rel20 = build/signoff/$(DESIGN)-2.0/parasitics/SS.spef
 
 $(FINDER_DIR)/rel20_hold_%.tsv: $(finder_def_rel20) build/signoff/$(DESIGN)-2.0/parasitics/FF.spef scripts/hold_profile.tcl \
@@ -1027,7 +1027,7 @@ $(FINDER_DIR)/rel20_hold_%.tsv: $(finder_def_rel20) build/signoff/$(DESIGN)-2.0/
 	mv $@.tmp $@
 
 $(FINDER_DIR)/rel20_endpoints.txt: $(FINDER_DIR)/rel20_hold_func.tsv
-	awk -F'\t' 'NR > 1 && $$1 ~ /\/D$$/' $< | sort -t$$'\t' -k2,2g | head -30 | cut -f1 > $@
+	awk -F'\t' 'NR > 1 && $$1 ~ /\/D$$/' $< | sort -t$$'\t' -k2,2g | awk 'NR <= 30' | cut -f1 > $@
 	@test "$$(wc -l < $@)" = 30 || { echo "fewer than 30 endpoints below 30 ps at FF in $<"; exit 1; }
 
 $(FINDER_DIR)/paths_rel20_SS.tsv: $(FINDER_DIR)/rel20_endpoints.txt scripts/spare_wire_delay.tcl constraints/func.sdc \
