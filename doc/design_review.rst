@@ -10,7 +10,8 @@ covers the 1.1 GHz grade of release 1.1 (specification, The 1.1 GHz
 grade), a fifth (P) the spare cells of release 1.3, a sixth (E) the
 metal-only ECO of release 1.4 (interface, Flow control levels), and a
 seventh (L) the gated macro clocks of release 1.5 (specification, Macro
-clock gates). Each finding that held is listed with its failing case, its
+clock gates), and an eighth (D) release 2.0, release 1.5's function laid
+out for the column slot (integration notes, Release 2.0). Each finding that held is listed with its failing case, its
 severity, the fix now in the specification, and the testbench run or flow
 run that covers it. Testbench runs are named by their ``+test`` argument.
 
@@ -478,3 +479,58 @@ run that covers it. Testbench runs are named by their ``+test`` argument.
        Release 1.5 gates no register, so every other leaf stays ungated.
      - ``make signoff-1.5``: the spare check (38 spare flops on register
        leaves, 4 moved 35 to 48 um, run 028) and the clock tree stage's log
+   * - D1
+     - The flow's own global route at its 25% layer adjustment ended with
+       108 overflowed tracks in release 1.5, while the scratch route at 0%
+       showed none, so detailed routing could start on a congested layout
+       that no check flagged.
+     - medium
+     - The flow's figure is read and printed beside the scratch route for
+       release 2.0, and the arrangement was chosen at global route. Probes
+       on release 1.5's flow named the abstract's pins, lane cells in an
+       inner bank's pin channel and the scan restitch as its causes.
+     - ``make rel20-release-2.0-checks``: 1 overflowed track at 25%, 0
+       edges from scratch at 0% (run 030)
+   * - D2
+     - A macro turned MX or R180 puts its pins on the same side as R0 or MY
+       but breaks the routing stage's M5 closure over a register file's pin
+       column, which assumes R0 or MY.
+     - medium
+     - The floorplan check's column mode fails any macro that stands other
+       than R0 or MY, and holds the mirrored pairs row by row.
+     - ``make rel20-check-bad-floorplans`` in CI: a register file turned
+       R180 fails at the macro orientation step
+   * - D3
+     - The column slot's die carries about a third of the strip's M9
+       straps, and the 3% of drop on each rail is the chip's whole
+       allowance, of which the block takes 2.15% at TT and 2.48% at SS.
+     - medium
+     - M8 and M9 keep the part's widths, pitches and offsets, so every
+       cell lies as near an M9 strap as in the strip, and a goal holds
+       ``ir_drop_pct`` at 2.15 or less.
+     - sign-off goals and ir at TT (1.08%); ``make rel20-release-2.0-power-ss``
+       at SS (1.33%)
+   * - D4
+     - Release 1.5's register skew was 45.7 ps, and a fix that takes away
+       the macro clocks' lead would put hold buffers on some 500 macro
+       inputs in the pin channels.
+     - high
+     - The tree builder balances the registers to 15 ps, and each macro's
+       gates hang on a buffer beside the tree net that they tap, which
+       keeps the lead that the climb buys (30 to 55 ps at SS).
+     - sign-off ``clock_skew_ns`` (29.3 ps, run 030, above release 1.4's
+       25.8 ps); ``make macros-2.0`` (macro clock offsets and hold at the
+       macro pins)
+   * - D5
+     - The spares go in before the tree, but the delay-cell spares belong
+       beside the hold endpoints at FF, which only a routed layout gives;
+       a plan made from the release's own layout would need a second
+       layout on every clean rebuild.
+     - medium
+     - A trial layout gives the profile, which is committed with the
+       build that made it (``make hold-profile-2.0``); the plan is made
+       from the release's placement and that profile and compared with the
+       committed plan before the layout.
+     - ``make spare-plan-2.0`` in ``make signoff-2.0`` (run 030, and run
+       031 from a clean checkout)
+

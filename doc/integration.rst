@@ -3,7 +3,8 @@ Integration notes
 
 ``vrs_sampler`` is one flat ASAP7 block, placed sixteen times on the chip,
 once per render cluster. It lies in a strip between the ray scheduler and
-the brick cache to the north and the MLP engine to the south. These notes
+the brick cache to the north and the MLP engine to the south; a derivative
+chip places release 2.0 in a column slot instead (see Release 2.0). These notes
 give what the chip needs from the block and what the block needs from the
 chip. The ports, link formats and registers are in the interface note.
 
@@ -332,6 +333,90 @@ typical corner and is an estimate.
 A chip built with release 1.4 takes release 1.5 by swapping the netlist,
 GDS, SPEF and Liberty views; the abstract is the same, and every mask
 changes.
+
+Release 2.0: the column slot
+----------------------------
+
+Release 2.0 is release 1.5's function for a derivative chip that places the
+sampler in a column slot, with the ray scheduler and brick cache to its west
+and the MLP engine to its east. Its registers, cycle count (17,411 on the
+workload), port timing budgets and spare set are release 1.5's; its outline,
+pins, floorplan, power grid and clock tree are its own (run 030). Release
+1.5 stays the part for the 4:1 strip, and a chip in the strip keeps it.
+
+The die is 106.130 x 208.475 um (22,125 um2), 2:1 with the long axis
+north-south, and the core is 102.060 x 204.120 um with the part's margins.
+Signals route on M2 to M7; M8 and M9 carry power only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order along the edge
+     - Layer, span
+   * - west
+     - ``brick_data[0]`` to ``[127]``, ``brick_valid``, ``brick_eop``,
+       ``brick_eob``, ``brick_ready``; then ``ray_data[0]`` to ``[127]``,
+       ``ray_valid``, ``ray_eop``, ``ray_eob``, ``ray_ready``
+     - M4; brick y = 110.220 to 122.796 um, ray y = 178.860 to 191.436 um
+   * - east
+     - ``smp_data[0]`` to ``[63]``, ``smp_valid``, ``smp_eop``,
+       ``smp_eob``, ``smp_ready``
+     - M4; y = 110.220 to 116.652 um
+   * - south
+     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``; ``scan_en``,
+       ``scan_mode``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to
+       ``[15]``; ``hsel``, ``hwrite``, ``hready``, ``htrans``, ``haddr``,
+       ``hsize``, ``hburst``, ``hprot``, ``hwdata``, ``hrdata`` (each in bit
+       order), ``hreadyout``, ``hresp``, ``irq``
+     - M5; x = 48.108 to 60.684 um
+   * - north
+     - none
+     -
+
+Pins stand 0.096 um apart, bit 0 of each bus at the south end of a
+vertical edge and the west end of the south edge. The exact shapes are in
+``views/2.0/vrs_sampler.lef``.
+
+The chip grid lands on the block's M9 straps, which keep the part's width
+(1.6 um), pitch (21.6 um for each net) and offset: ``VSS`` at x = 5.252,
+26.852, 48.452, 70.052 and 91.652 um and ``VDD`` at x = 16.052, 37.652,
+59.252, 80.852 and 102.452 um, each from y = 2.151 to 206.289 um. That is
+five straps of each net against the strip's 13 and 14. The M8 straps run
+east-west under them at 10.8 um, as in the strip.
+
+The 3% of static drop on each rail is the chip's whole allowance, and the
+block keeps its shares in the column slot: 2.15% at TT and 2.48% at SS,
+fed from every M9 strap, with 2 mW for each macro. Release 2.0 drops
+1.08% at TT (a sign-off goal of 2.15% at most) and 1.33% at SS, so the
+chip grid may take 0.85% at TT and 0.52% at SS, as in the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0 (release 1.5)
+   * - power at the workload
+     - 51.69 mW at TT (51.22), 49.90 mW at SS (49.54); 39.98 mW of it in the
+       macros (40.02), leakage 1.35 mW at TT and 1.81 mW at SS
+   * - setup at SS, hold at FF inside the block
+     - +22.4 ps (+25.5), +14.1 ps (+12.0)
+   * - clock insertion at SS, TT and FF (register mean)
+     - 288.6, 214.9 and 172.9 ps
+   * - register clock skew at SS (sign-off)
+     - 29.3 ps (45.7)
+   * - Liberty views, SPEF, SDCs, netlist, GDS
+     - new; the port budgets by port name are the part's
+   * - scan chains
+     - 16, stitched again for the new placement (15 of 659 or 660 ``clk``
+       flops, one of 61 ``hclk`` flops), ports on the south edge
+   * - spare cells
+     - 784 spares and a tie cell for each, every kind within 30 um of every
+       cell, listed in ``views/2.0/vrs_sampler_spares.tsv``
+
+A chip in the column slot takes release 2.0's GDS, LEF, netlist, SPEF, SDCs
+and Liberty views, and balances its clock tree to the register mean at the
+``clk`` and ``hclk`` pins as for the strip.
 
 Views
 -----

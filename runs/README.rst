@@ -397,3 +397,15 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 0
      - 48,955, 49,003, 51,423, 50,617, 50,617, 50,815
      - 7,731, 7,734, 7,971, 7,865, 7,865, 7,871
+   * - 030
+     - 1d45f6b, release 2.0
+     - 7
+     - the column slot: two floorplans compared at global route, probes on release 1.5's clock and overflow, a trial layout for the spare plan, two layouts; sign-off of the second: PASS at 51.69 mW at TT, register skew 29.3 ps; the view read-back fails at SS on six ports
+     - +22.4 (first +22.4)
+     - 0
+     - +14.1 (first +9.1, below the goal)
+     - 0 from scratch at 0%; the flow's global route 1 track (1.5: 108)
+     - 0
+     - 52,050
+     - 8,034
+
