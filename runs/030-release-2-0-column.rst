@@ -385,7 +385,9 @@ What failed or was not checked
   there, 35 to 55 um from their clusters, because every register near them
   in the queue band is behind a clock gate. A plan that puts each cluster's
   flop near an ungated leaf, or a spare flop on a leaf of its own, was not
-  tried.
+  tried. Measured as sign-off measures it on the sign-off extraction, the
+  register skew is 29.3 ps with the 38 spare flops and 25.9 ps without
+  them.
 - The view read-back at SS, as above.
 - The 15 ps hold round added 1,453 hold buffers, where release 1.5's 12 ps
   round added 402.
