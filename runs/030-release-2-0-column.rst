@@ -367,7 +367,13 @@ The view read-back passes at FF and fails at SS::
       SS setup scan_in[7]: block 806.22, context 814.96 ps
 
 All six are on the optimistic side of the views, on ports with 120 ps or
-more of slack; release 1.5 held every port within the tolerance. With
+more of slack; release 1.5 held every port within the tolerance. Read
+path by path, the view's setup arc at ``scan_in[14]`` gives the pin 98.8
+ps at the clock pin where the block's own path (port to
+``u_ray_rx.in_data[86]``, budget from a register behind a lane's clock
+gate) gives 87.8 ps, and ``hreadyout`` leaves the context at 199.0 ps
+early (its clock-to-output arc after the view's early derate) where the
+block's own early arrival is 190.1 ps. With
 release 1.5's clock-tree stage the same comparison had failed at SS on the
 AHB inputs' hold instead (8.1 to 8.6 ps). The cause was not found, and
 the check stays failing.
