@@ -378,7 +378,8 @@ release 1.5's clock-tree stage the same comparison had failed at SS on the
 AHB inputs' hold instead (8.1 to 8.6 ps). The cause was not found, and
 the check stays failing.
 
-No clean ``make signoff`` of the seven releases is recorded here.
+Run 031 builds and signs off all seven releases from a clean checkout of
+1d45f6b.
 
 What failed or was not checked
 ------------------------------

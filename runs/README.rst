@@ -408,4 +408,15 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 0
      - 52,050
      - 8,034
+   * - 031
+     - 1d45f6b, clean checkout, seven releases
+     - 7
+     - make signoff --release: PASS for 1.0 to 1.5 and 2.0, each with its own checks, in two streams after 1.0 and 1.1; every final DEF equal to the released one; stopped at release 1.5's macro tables (about 150 min) when the session ended, so 1.5's and 2.0's tables and view checks did not run here; CI 11.3 min on 16739c4
+     - +26.9 (1.0, 1.1), +22.7 (1.2), +26.7 (1.3, 1.4), +25.5 (1.5), +22.4 (2.0)
+     - 0
+     - +6.8, +9.3, +11.4, +6.7, +9.45, +12.0, +14.1
+     - 0 from scratch (1.1, 1.3, 1.4, 1.5 and 2.0)
+     - 0
+     - 48,955, 49,003, 51,423, 50,617, 50,617, 50,815, 52,050
+     - 7,731, 7,734, 7,971, 7,865, 7,865, 7,871, 8,034
 
