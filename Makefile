@@ -1055,7 +1055,7 @@ finder-2.0: $(FINDER_DIR)/rel20_gates.tsv
 REL20_BUILD = build/rel20
 REL20_SIGNOFF_CONFIG = signoff/$(DESIGN)_2_0.toml
 REL20_SPARE_PLAN = flow/spare_plan_2_0.tsv
-REL20_CTS_FILES = flow/cts_pre_1_5.tcl flow/cts_post_2_0.tcl
+REL20_CTS_FILES = flow/cts_pre_1_5.tcl flow/cts_post_2_0.tcl flow/clock_trim.tcl
 REL20 = BUILD=$(REL20_BUILD) FLOW_CONFIG=flow/config_2_0.mk RTL_FILES="$(REL15_RTL_FILES)" \
   SIGNOFF_CONFIG=$(REL20_SIGNOFF_CONFIG) RELEASE_VIEW_DIR=views/2.0 ECO_SCRIPT=flow/eco_1_5.tcl \
   GRADE_FLOORPLAN_FILES="flow/regions_2_0.tcl flow/macro_place_2_0.tcl flow/pin_place_2_0.tcl" \
@@ -1066,13 +1066,14 @@ rel20-%: rel15-src
 
 # RELEASE 2.0: FLOORPLAN COMPARISON
 # Both macro arrangements laid out to the router without spares, each in a build folder of its own, with the
-# figures that chose between them and a picture of each.
+# figures that chose between them and a picture of each. They keep the tree stage that made those figures
+# (run 030), without the register skew trim.
 REL20_ARRANGEMENTS = banks_north banks_south
 
 floorplan-compare-2.0: rel15-src
 	for arrangement in $(REL20_ARRANGEMENTS); do \
 	  $(MAKE) --no-print-directory $(REL20) BUILD=build/rel20-$$arrangement FLOORPLAN_ARRANGEMENT=$$arrangement \
-	    SPARE_PLAN_FILE=$(abspath tests/cases/floorplan/no_spares.tsv) \
+	    SPARE_PLAN_FILE=$(abspath tests/cases/floorplan/no_spares.tsv) CLOCK_TRIM_TRIALS=0 \
 	    EXTRA_CTS_FILES="$(REL20_CTS_FILES) tests/cases/floorplan/no_spares.tsv $(SPARE_KINDS)" \
 	    build/rel20-$$arrangement/routed/$(DESIGN).def || exit 1; \
 	  mkdir -p build/rel20-$$arrangement/pictures; \
@@ -1099,7 +1100,8 @@ floorplan-compare-2.0: rel15-src
 # The delay-cell spares stand by the hold endpoints at FF, and the spares go in before the tree, so the
 # profile comes from a trial layout: release 2.0's flow with a plan that has no profile. The profile is
 # committed; make hold-profile-2.0 lays the trial out again and writes its endpoints below the plan's 11 ps. The trial's floorplan and
-# placement are release 2.0's own, since the spares go in after placement.
+# placement are release 2.0's own, since the spares go in after placement. The trial keeps the tree stage
+# that made the committed profile (run 030), without the register skew trim.
 REL20_TRIAL = build/rel20-trial
 REL20_PLAN_DIR = build/rel20/plan
 REL20_PLACED_DEF = $(REL20_BUILD)/detailed/$(DESIGN).def
@@ -1127,7 +1129,7 @@ hold-profile-2.0: rel15-src
 	$(MAKE) --no-print-directory $(REL20_PLAN_DIR)/trial_plan.tsv
 	@mkdir -p $(REL20_TRIAL)
 	cp $(REL20_PLAN_DIR)/trial_plan.tsv $(REL20_TRIAL)/spare_plan.tsv
-	$(MAKE) --no-print-directory $(REL20) BUILD=$(REL20_TRIAL) SPARE_PLAN_FILE=$(abspath $(REL20_TRIAL)/spare_plan.tsv) \
+	$(MAKE) --no-print-directory $(REL20) BUILD=$(REL20_TRIAL) SPARE_PLAN_FILE=$(abspath $(REL20_TRIAL)/spare_plan.tsv) CLOCK_TRIM_TRIALS=0 \
 	  EXTRA_CTS_FILES="$(REL20_CTS_FILES) $(REL20_TRIAL)/spare_plan.tsv $(SPARE_KINDS)" $(REL20_TRIAL)/views/$(DESIGN).spef
 	$(MAKE) --no-print-directory $(REL20_TRIAL)/hold_func.tsv $(REL20_TRIAL)/hold_shift.tsv
 	for mode in func shift; do \

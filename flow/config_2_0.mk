@@ -29,6 +29,15 @@ export MACRO_CLIMB_LEVELS = 3
 # The tree is balanced to this register skew (ps); without a limit the builder spent 31 ps of it (run 030).
 export CTS_MAX_SKEW = 15
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) $(CTS_SKEW_OPTION) $(CTS_MAX_SKEW)
+# The gates' hookup loads the nets that they tap, and a spare flop far from its leaf adds wire: after them,
+# leaf buffers are sized one at a time against the spread of the registers' clock arrivals
+# (flow/clock_trim.tcl). Run 030's layout read a register skew of 29.3 ps at sign-off, and its tree
+# after this stage's hookup 29.9 ps on the placement's estimate; the trim took that estimate to 17.9 ps.
+# The slew limit (ps, slow corner) keeps a register's clock edge within the tree builder's own aim of 37.5 ps
+# with room for routing.
+export CLOCK_TRIM_TRIALS = 60
+export CLOCK_TRIM_MAX_SLEW = 45
+export CLOCK_TRIM_CELLS = $(foreach size,2 3 4f 6f 8 10 12 16f 24,BUFx$(size)_ASAP7_75t_L)
 
 # HOLD
 # As in release 1.5: the stages keep the part's margin, and the hold round on the routed layout reads the

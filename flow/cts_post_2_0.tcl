@@ -190,6 +190,14 @@ foreach entry $macro_taps {
   puts [format "cts: %s gates %d levels up, hold %.1f ps, setup %.1f ps at its pins" $inst_name $levels $hold $setup]
 }
 
+# REGISTER SKEW TRIM
+# After the gates' hookup and climb, leaf buffers are sized against the spread of the register clock
+# arrivals (flow/clock_trim.tcl). CLOCK_TRIM_TRIALS of 0 leaves the tree as built, as in the trial layout.
+if {$::env(CLOCK_TRIM_TRIALS) > 0} {
+  source $::env(FLOW_DIR)/clock_trim.tcl
+  vrs_clock_trim clk
+}
+
 # REPAIR
 repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
