@@ -1059,7 +1059,8 @@ REL20_CTS_FILES = flow/cts_pre_1_5.tcl flow/cts_post_2_0.tcl flow/clock_trim.tcl
 REL20 = BUILD=$(REL20_BUILD) FLOW_CONFIG=flow/config_2_0.mk RTL_FILES="$(REL15_RTL_FILES)" \
   SIGNOFF_CONFIG=$(REL20_SIGNOFF_CONFIG) RELEASE_VIEW_DIR=views/2.0 ECO_SCRIPT=flow/eco_1_5.tcl \
   GRADE_FLOORPLAN_FILES="flow/regions_2_0.tcl flow/macro_place_2_0.tcl flow/pin_place_2_0.tcl" \
-  EXTRA_CTS_FILES="$(REL20_CTS_FILES) $(REL20_SPARE_PLAN) $(SPARE_KINDS)" FLOORPLAN_SLOT=column FLOORPLAN_ASPECT=2
+  EXTRA_CTS_FILES="$(REL20_CTS_FILES) $(REL20_SPARE_PLAN) $(SPARE_KINDS)" FLOORPLAN_SLOT=column FLOORPLAN_ASPECT=2 \
+  VIEW_INPUT_DRIVERS=1
 
 rel20-%: rel15-src
 	$(MAKE) --no-print-directory $* $(REL20)
@@ -1192,9 +1193,8 @@ signoff-2.0: rel15-src
 	$(MAKE) --no-print-directory rel20-release-2.0-checks
 	$(MAKE) --no-print-directory rel20-release-2.0-pictures
 
-# Tables that read releases 1.4 and 1.5's sign-off folders too, after those releases. The view check comes
-# last: at SS it holds six ports of release 2.0 outside its tolerance (run 030), and that must not keep the
-# other releases from their checks.
+# Tables that read releases 1.4 and 1.5's sign-off folders too, after those releases, and release 2.0's view
+# check last.
 signoff-2.0-tables:
 	$(MAKE) --no-print-directory macros-2.0
 	$(MAKE) --no-print-directory finder-2.0
@@ -1265,9 +1265,17 @@ $(VIEWS)/liberty.sdc: $(VIEWS)/func.sdc
 	grep -v '^set_driving_cell' $< | sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' > $@
 	@! grep -q reference_pin $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/liberty.sdc $(VIEWS)/$(DESIGN).spef
+# With VIEW_INPUT_DRIVERS = 1 (release 2.0), the data inputs are timed behind the block's own driving cell,
+# whose delay then comes off their arcs, in place of a sharp edge at the pin, and the outputs' early derate
+# is taken against the arcs as written. Without it, the views are made as releases 1.0 to 1.5 made theirs.
+$(VIEWS)/drivers.sdc: $(VIEWS)/func.sdc
+	grep '^set_driving_cell .* \[all_inputs\]$$' $< | sed 's/\[all_inputs\]$$/$$::vrs_data_inputs/' > $@
+	@grep -q 'vrs_data_inputs' $@ || { echo "$<: no driving cell for the inputs"; rm $@; exit 1; }
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/liberty.sdc $(VIEWS)/$(DESIGN).spef $(if $(VIEW_INPUT_DRIVERS),$(VIEWS)/drivers.sdc)
 	VIEW=.lib VIEW_CORNER=$(flow_corner_$*) VIEW_LIBRARY=$* VIEW_OUT=$(abspath $@) VIEW_SDC=$(abspath $<) \
-	  VIEW_SPEF=$(abspath $(VIEWS)/$(DESIGN).spef) $(PARASITIC_VIEW_RUN) CORNERS=$(flow_corner_$*) \
+	  VIEW_SPEF=$(abspath $(VIEWS)/$(DESIGN).spef) VIEW_DRIVER_SDC=$(if $(VIEW_INPUT_DRIVERS),$(abspath $(VIEWS)/drivers.sdc)) \
+	  $(PARASITIC_VIEW_RUN) CORNERS=$(flow_corner_$*) \
 	  run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=view_$(notdir $@)
 
 views: $(VIEW_FILES)

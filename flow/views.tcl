@@ -132,19 +132,67 @@ proc port_timing {} {
   return $timing
 }
 
-# Writes the view with the derate share added, and returns the early derate of the clock-to-output arcs:
-# the smallest ratio of an output's early arrival to its late one, both derated.
-proc add_derate_share {source target derated nominal} {
+# The first pin that the worst path from each input {port side edge} reaches, and the derated arrival
+# there. A driving cell set on the port adds its delay to that arrival.
+proc input_sinks {ports} {
+  set sinks {}
+  foreach port $ports {
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        set ends [sta::find_timing_paths -path_delay $side -${edge}_from $port -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $ends]} continue
+        set points [get_property [lindex $ends 0] points]
+        if {[llength $points] < 2} { error "the path from [get_full_name $port] has no pin behind the port" }
+        dict set sinks [list [get_full_name $port] $side $edge] [get_property [lindex $points 1] pin]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc sink_arrivals {sinks} {
+  set arrivals {}
+  dict for {key pin} $sinks {
+    lassign $key name side edge
+    set value [get_property $pin arrival_${side}_$edge]
+    if {![string is double -strict $value]} { error "no $side $edge arrival at [get_full_name $pin]" }
+    dict set arrivals $key $value
+  }
+  return $arrivals
+}
+
+# The delay of a load-indexed table at a load, interpolated linearly between its points and extended past
+# its ends.
+proc table_at {indices values load} {
+  set indices [lmap index [split $indices ,] { string trim $index }]
+  set values [lmap value [split $values ,] { string trim $value }]
+  set last [expr {[llength $indices] - 2}]
+  for {set i 0} {$i < $last && $load > [lindex $indices [expr {$i + 1}]]} {incr i} {}
+  lassign [lrange $indices $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+  expr {$y0 + ($load - $x0) * ($y1 - $y0) / ($x1 - $x0)}
+}
+
+# Writes the view with the derate share added (and, given the drives {port side edge}, each input's driving
+# cell delay taken off), and returns the early derate of the clock-to-output arcs:
+# the smallest ratio of an output's early arrival to its late one, both derated. With an output load
+# (arc_load, in the SDC's units), the late one is the view's own arc at that load, derate share included:
+# the model writer's arcs can lie above the block's own late arrival (15 ps at hreadyout in release 2.0),
+# and an early derate taken against that arrival then puts early outputs later than the block has them.
+proc add_derate_share {source target derated nominal {arc_load ""} {drives {}}} {
   set shift {}
   set early 1.0
   dict for {key value} $derated {
     lassign $key name side edge
     if {![dict exists $nominal $key]} { error "$name has no nominal $side timing" }
     if {[get_property [get_ports $name] direction] eq "input"} {
-      dict set shift [list $name [expr {$side eq "max" ? "setup" : "hold"}] $edge] [expr {[dict get $nominal $key] - $value}]
+      # Behind a driving cell, its delay leaves the arcs: the chip's own driver comes in its place.
+      set drive [expr {[dict exists $drives $key] ? [dict get $drives $key] : 0.0}]
+      dict set shift [list $name [expr {$side eq "max" ? "setup" : "hold"}] $edge] \
+        [expr {[dict get $nominal $key] - $value + ($side eq "max" ? -$drive : $drive)}]
     } elseif {$side eq "max"} {
       dict set shift [list $name delay $edge] [expr {$value - [dict get $nominal $key]}]
-      if {[dict exists $derated [list $name min $edge]] && $value > 0} {
+      if {$arc_load eq "" && [dict exists $derated [list $name min $edge]] && $value > 0} {
         set early [expr {min($early, [dict get $derated [list $name min $edge]] / $value)}]
       }
     }
@@ -166,6 +214,8 @@ proc add_derate_share {source target derated nominal} {
       set kind delay
     } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
     } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+      set indices ""
+    } elseif {$edge ne "" && [regexp {^\s*index_1\("([^"]*)"\)} $line -> indices]} {
     } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
       set edge ""
     } elseif {$edge ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
@@ -175,6 +225,11 @@ proc add_derate_share {source target derated nominal} {
         set numbers [join [lmap number [split $numbers ,] { format %.5f [expr {[string trim $number] + $delta}] }] ,]
         set line "$head$numbers$tail"
         incr changed
+      }
+      if {$arc_load ne "" && $kind eq "delay" && [dict exists $derated [list $pin min $edge]]} {
+        if {$indices eq ""} { error "the $edge arc of $pin has no load index" }
+        set late [table_at $indices $numbers $arc_load]
+        if {$late > 0} { set early [expr {min($early, [dict get $derated [list $pin min $edge]] / $late)}] }
       }
       set edge ""
     }
@@ -216,12 +271,36 @@ switch $::env(VIEW) {
     set ::clock_tree_built 1
     source $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
+    set arc_load ""
+    set drives {}
+    if {[info exists ::env(VIEW_DRIVER_SDC)] && $::env(VIEW_DRIVER_SDC) ne ""} {
+      # The data inputs are timed behind the block's own driving cell, whose delay then comes off each
+      # constraint, and the outputs' early derate is taken against the arcs as written, at the SDC's output
+      # load. The clock ports stay ideal: the model would count their driver into every arc.
+      set clock_ports {}
+      foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+      }
+      set ::vrs_data_inputs [lmap port [all_inputs] {
+        if {[get_full_name $port] in $clock_ports} continue
+        set port
+      }]
+      set sinks [input_sinks $::vrs_data_inputs]
+      set bare [sink_arrivals $sinks]
+      source $::env(VIEW_DRIVER_SDC)
+      dict for {key value} [sink_arrivals $sinks] { dict set drives $key [expr {$value - [dict get $bare $key]}] }
+      puts "views: driving cell delays of [dict size $drives] input arcs, [format %.1f [tcl::mathfunc::min {*}[dict values $drives]]] to [format %.1f [tcl::mathfunc::max {*}[dict values $drives]]] ps"
+      set channel [open $::env(VIEW_SDC)]
+      set sdc [read $channel]
+      close $channel
+      if {![regexp {\nset_load (\S+) \[all_outputs\]} $sdc -> arc_load]} { error "$::env(VIEW_SDC) sets no output load" }
+    }
     set derated [port_timing]
     write_timing_model -scene $::env(VIEW_CORNER) -library_name $::env(DESIGN_NAME)_$::env(VIEW_LIBRARY) \
       $::env(VIEW_OUT).nominal
     unset_timing_derate
     set nominal [port_timing]
-    set early [add_derate_share $::env(VIEW_OUT).nominal $::env(VIEW_OUT) $derated $nominal]
+    set early [add_derate_share $::env(VIEW_OUT).nominal $::env(VIEW_OUT) $derated $nominal $arc_load $drives]
     file delete $::env(VIEW_OUT).nominal
     prepend_line $::env(VIEW_OUT) "/* Clock-to-output arcs are late. For early analysis derate this cell's delay by $early. */"
     prepend_line $::env(VIEW_OUT) "/* $generator */"
