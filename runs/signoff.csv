@@ -92,21 +92,21 @@ vrs_sampler-1.5,wire_length_um,326356
 vrs_sampler-2.0,bench_cycles,17411
 vrs_sampler-2.0,bench_lane_occupancy,0.9326
 vrs_sampler-2.0,bench_samples_per_cycle,1
-vrs_sampler-2.0,cell_area_um2,8033.96
+vrs_sampler-2.0,cell_area_um2,8015.31
 vrs_sampler-2.0,core_area_um2,20832.5
 vrs_sampler-2.0,die_area_um2,22125.5
 vrs_sampler-2.0,excepted_endpoints,2362
 vrs_sampler-2.0,exceptions,18
-vrs_sampler-2.0,hold_slack_ns,0.014117
+vrs_sampler-2.0,hold_slack_ns,0.014245
 vrs_sampler-2.0,lane_occupancy,0.9326
 vrs_sampler-2.0,max_delays_ns,1
 vrs_sampler-2.0,multicycles,7
 vrs_sampler-2.0,period_ns,1
-vrs_sampler-2.0,power_mw,51.6867
-vrs_sampler-2.0,setup_slack_ns,0.022373
+vrs_sampler-2.0,power_mw,51.6847
+vrs_sampler-2.0,setup_slack_ns,0.023059
 vrs_sampler-2.0,synth_cells,45140
 vrs_sampler-2.0,timed_endpoints,41322
-vrs_sampler-2.0,wire_length_um,285010
+vrs_sampler-2.0,wire_length_um,283481
 vrs_sampler_1100,bench_cycles,17400
 vrs_sampler_1100,bench_lane_occupancy,0.9326
 vrs_sampler_1100,bench_samples_per_cycle,1
