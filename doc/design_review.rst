@@ -517,10 +517,13 @@ run that covers it. Testbench runs are named by their ``+test`` argument.
      - high
      - The tree builder balances the registers to 15 ps, and each macro's
        gates hang on a buffer beside the tree net that they tap, which
-       keeps the lead that the climb buys (30 to 55 ps at SS).
-     - sign-off ``clock_skew_ns`` (29.3 ps, run 030, above release 1.4's
-       25.8 ps); ``make macros-2.0`` (macro clock offsets and hold at the
-       macro pins)
+       keeps the lead that the climb buys (30 to 55 ps at SS). A trim then
+       sizes the leaf buffers at both ends of the register spread, and
+       never the gates or their buffers.
+     - sign-off ``clock_skew_ns``: 29.3 ps on the first layout (run 030),
+       20.5 ps with the leaf buffer trim after the gates' hookup (run 032),
+       against release 1.4's 25.8 ps; ``make macros-2.0`` (macro clock
+       offsets and hold at the macro pins)
    * - D5
      - The spares go in before the tree, but the delay-cell spares belong
        beside the hold endpoints at FF, which only a routed layout gives;

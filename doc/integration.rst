@@ -397,16 +397,20 @@ chip grid may take 0.85% at TT and 0.52% at SS, as in the strip.
    * - Item
      - Release 2.0 (release 1.5)
    * - power at the workload
-     - 51.69 mW at TT (51.22), 49.90 mW at SS (49.54); 39.98 mW of it in the
+     - 51.68 mW at TT (51.22), 49.92 mW at SS (49.54); 39.98 mW of it in the
        macros (40.02), leakage 1.35 mW at TT and 1.81 mW at SS
    * - setup at SS, hold at FF inside the block
-     - +22.4 ps (+25.5), +14.1 ps (+12.0)
+     - +23.1 ps (+25.5), +14.2 ps (+12.0)
    * - clock insertion at SS, TT and FF (register mean)
-     - 288.6, 214.9 and 172.9 ps
+     - 288.8, 215.2 and 173.2 ps
    * - register clock skew at SS (sign-off)
-     - 29.3 ps (45.7)
+     - 20.5 ps (45.7)
    * - Liberty views, SPEF, SDCs, netlist, GDS
-     - new; the port budgets by port name are the part's
+     - new; the port budgets by port name are the part's. The Liberty
+       views time each data input behind the block's own BUFx2 and take
+       its delay off the arcs, and give an early derate for the outputs
+       (0.789 at SS, 0.806 at FF) that keeps every early output at or
+       before the block's own
    * - scan chains
      - 16, stitched again for the new placement (15 of 659 or 660 ``clk``
        flops, one of 61 ``hclk`` flops), ports on the south edge

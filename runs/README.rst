@@ -420,3 +420,14 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 48,955, 49,003, 51,423, 50,617, 50,617, 50,815, 52,050
      - 7,731, 7,734, 7,971, 7,865, 7,865, 7,871, 8,034
 
+   * - 032
+     - 052e25f, release 2.0
+     - 7
+     - the register skew trim after the tree and driver-timed views, release 2.0 laid out again: sign-off PASS at 51.68 mW at TT, register skew 20.5 ps (run 030: 29.3); the column view read-back passes at SS and FF; the finder places 29 of 30 delay cells
+     - +23.1
+     - 0
+     - +14.2
+     - 0 from scratch at 0%; the flow's global route 4 tracks
+     - 0
+     - 51,943
+     - 8,015
