@@ -419,7 +419,6 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 0
      - 48,955, 49,003, 51,423, 50,617, 50,617, 50,815, 52,050
      - 7,731, 7,734, 7,971, 7,865, 7,865, 7,871, 8,034
-
    * - 032
      - 052e25f, release 2.0
      - 7
