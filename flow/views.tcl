@@ -105,6 +105,46 @@ proc limit_grid_obstructions {file} {
   close $channel
 }
 
+# TIMING GROUP ORDER
+# The model writer puts a pin's timing groups from two clocks (the resets' arcs to clk and hclk) in either
+# order from one run to the next. They are put in the order of their related pin, each clock's groups in
+# the writer's own order (Tcl's sort keeps equal keys in place; a clock pin's own groups have no related
+# pin), so that a view is written the same every time.
+proc sort_timing_groups {file} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set out {}
+  set groups {}
+  set group {}
+  set close ""
+  foreach line $lines {
+    if {$close ne ""} {
+      lappend group $line
+      if {$line eq $close} {
+        set related ""
+        foreach member $group { if {[regexp {^\s*related_pin : "([^"]*)";} $member -> related]} break }
+        lappend groups [list $related $group]
+        set group {}
+        set close ""
+      }
+      continue
+    }
+    if {[regexp {^(\s*)timing\(\) \{$} $line -> indent]} {
+      set close "$indent\}"
+      set group [list $line]
+      continue
+    }
+    foreach entry [lsort -index 0 $groups] { lappend out {*}[lindex $entry 1] }
+    set groups {}
+    lappend out $line
+  }
+  if {$close ne "" || [llength $groups]} { error "$file ends inside a timing group" }
+  set channel [open $file w]
+  puts -nonewline $channel [join $out \n]
+  close $channel
+}
+
 # DERATE SHARE
 # The model writer sets the OCV derates aside, so its arcs are nominal. Each port is timed with and without
 # the derates: an input's constraints grow by the slack that the derates take, and an output's delay by
@@ -302,6 +342,7 @@ switch $::env(VIEW) {
     set nominal [port_timing]
     set early [add_derate_share $::env(VIEW_OUT).nominal $::env(VIEW_OUT) $derated $nominal $arc_load $drives]
     file delete $::env(VIEW_OUT).nominal
+    sort_timing_groups $::env(VIEW_OUT)
     prepend_line $::env(VIEW_OUT) "/* Clock-to-output arcs are late. For early analysis derate this cell's delay by $early. */"
     prepend_line $::env(VIEW_OUT) "/* $generator */"
   }
