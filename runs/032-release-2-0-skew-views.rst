@@ -229,4 +229,4 @@ What failed or was not checked
   measured, not explained; the new early derate bounds its effect on hold,
   and the arcs stay pessimistic for setup.
 - Releases 1.0 to 1.5 were not rebuilt in this run; run 033 rebuilds all
-  seven from a clean checkout of 052e25f.
+  seven from a clean checkout of 7f9374b.

@@ -430,3 +430,14 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 0
      - 51,943
      - 8,015
+   * - 033
+     - 7f9374b, clean checkout, seven releases
+     - 7
+     - make signoff --release, every step in 165 min: PASS for 1.0 to 1.5 and 2.0 with their own checks, tables and view checks; every final DEF equal to the released one, release 2.0's views equal to views/2.0; a first attempt at 052e25f stopped at release 1.0's FF view, whose reset arcs' two clock groups came in the other order (7f9374b sorts them)
+     - +26.9 (1.0, 1.1), +22.7 (1.2), +26.7 (1.3, 1.4), +25.5 (1.5), +23.1 (2.0)
+     - 0
+     - +6.8, +9.3, +11.4, +6.7, +9.45, +12.0, +14.2
+     - 0 from scratch (1.1, 1.3, 1.4, 1.5 and 2.0)
+     - 0
+     - 48,955, 49,003, 51,423, 50,617, 50,617, 50,815, 51,943
+     - 7,731, 7,734, 7,971, 7,865, 7,865, 7,871, 8,015
