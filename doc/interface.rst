@@ -266,9 +266,12 @@ errors set the framing flag and are handled as follows:
   it, up to the batch-end word, are dropped.
 - A missing ``eop`` on word 513: the words that follow, up to the batch-end
   word, are dropped.
-- A batch-end word that arrives before word 513 ends the brick. Occupancy
-  words not received read as zero, and voxels not sent keep their old
-  values.
+- Words that arrive after a correct ``eop`` on word 513 and before the
+  batch-end word are dropped.
+- A batch-end word that arrives before word 513 ends the brick. Voxels not
+  sent keep their old values.
+- Occupancy words not taken, after an early ``eop`` or an early batch-end
+  word, read as zero.
 - A word with ``eob`` = 1 and ``eop`` = 0 is taken as a packet word.
 
 Dropped words still count in the brick's parity, which covers every word
@@ -371,7 +374,7 @@ order alone:
 - An empty ray batch still pairs with one brick and gives one sample
   batch-end word.
 - ``CTRL.enable`` = 0 stops the block from starting a new batch. A batch
-  that has started runs to its end.
+  that has started runs to its end. Bricks still load while it is 0.
 
 Flow control levels
 -------------------
@@ -400,11 +403,15 @@ reaction, a level of L leaves L + 6 words of room.
      - MLP engine
      - we send at most four words after ``smp_ready`` falls
 
+Outside reset, each ``ready`` is high in cycle t + 1 exactly when its
+condition holds in cycle t.
+
 On the sample link we are the sender and keep the four-word rule.
 ``smp_ready`` is registered at the port, so the block sees a fall one cycle
 late. It therefore counts every word that has left since the first cycle in
 which ``smp_ready`` was low at the port, the word already committed included,
-and sends no more than four in that run of low cycles.
+and sends no more than four in that run of low cycles. The count starts
+again when the core leaves reset.
 
 Register map
 ------------
@@ -468,7 +475,8 @@ crosses to the core and back, a few cycles of each clock.
      - RO
      - 0
      - [0] brick resident, [1] some lane holds a ray, [2] brick loading,
-       [11:8] live lanes
+       [11:8] live lanes, the lanes that hold a ray (so bit 1 is set exactly
+       when this field is nonzero)
    * - 0x108
      - ``ERRORS``
      - RW1C
@@ -489,7 +497,8 @@ crosses to the core and back, a few cycles of each clock.
      - ``SNAP``
      - WO
      -
-     - a write copies the four counters below into their snapshot
+     - reads as zero, and a write copies the four counters below into their
+       snapshot
    * - 0x118
      - ``BUSY_CYCLES``
      - RO
@@ -526,7 +535,8 @@ AHB-Lite behaviour
   reset while the access waits, the access ends with the two-cycle ERROR
   response (``hresp`` = 1 with ``hreadyout`` = 0, then ``hresp`` = 1 with
   ``hreadyout`` = 1). A write is then not done, and an answer from the core
-  that arrives later is ignored.
+  that arrives later is ignored. An access that the core answered before its
+  reset acted may still end with OKAY.
 - From the third ``hclk`` edge after ``hresetn`` falls until the slave takes
   transfers again, ``hreadyout`` is 1, ``hresp`` is 0, ``irq`` is 0 and no
   transfer is taken. Before that edge the reset has not yet passed its two
@@ -593,21 +603,24 @@ still send after ``ready`` falls. We round the sum up to the values above.
 While the core is in reset, ``ray_ready`` and ``brick_ready`` are low,
 ``smp_valid`` is low, and words that arrive on the ray and brick links are
 dropped. ``ray_ready`` and ``brick_ready`` rise within four ``clk`` cycles after
-``rst_n`` rises. The ray scheduler, the brick cache and the MLP engine of the
-render cluster are reset with ``rst_n``: after it the senders restart from
-the first word of a batch and the MLP engine drops any batch that it had not
-closed. A reset of the core alone leaves the AHB slave running; accesses to
+``rst_n`` rises. After ``rst_n`` rises, a sender sends its first word only
+once it has seen ``ready`` high. A word sent earlier may be dropped. The ray
+scheduler, the brick cache and the MLP engine of the render cluster are reset
+with ``rst_n``: after it the senders restart from the first word of a batch
+and the MLP engine drops any batch that it had not closed. A reset of the core alone leaves the AHB slave running; accesses to
 fabric registers complete as usual and core-register accesses end with
-ERROR. A reset of ``hresetn`` alone leaves the core marching; a
+ERROR. A batch-done event that is still crossing to ``hclk`` when ``rst_n``
+falls may be lost. A reset of ``hresetn`` alone leaves the core marching; a
 core-register access in flight is dropped and its answer ignored. A write
 that has crossed to the core before the core side sees the fabric reset
 takes effect; one that has not crossed does not. The master cannot tell
 which, so it must read the register again after the reset.
 
 Because each reset passes two flops of its clock, the block sees a release
-two to three cycles after the port rises. The slave takes AHB transfers from
-the fourth ``hclk`` edge after ``hresetn`` rises; a transfer started earlier
-is ignored, so the fabric must not address the block in those three cycles.
+two to three cycles after the port rises. The slave may take an AHB transfer
+started at the third ``hclk`` edge after ``hresetn`` rises and ignores one
+started earlier. The fabric must not address the block before the fourth
+edge.
 Core-register accesses end with ERROR until the core's release has crossed,
 up to three ``hclk`` cycles after ``rst_n`` rises.
 

@@ -329,7 +329,8 @@ Clocks, resets and test
   and the answer toggle each cross through ``vrs_sync2``, and the address,
   write data and read data are held stable while their toggle is in flight
   (qualified crossings).
-- ``irq`` takes the core's masked error level through ``vrs_sync2``; the
+- The seven error flags cross to ``hclk`` unmasked through ``vrs_sync2``,
+  and ``IRQ_MASK`` is applied to them on ``hclk`` to form ``irq``. The
   batch-done event crosses as a toggle.
 - Resets pass through ``vrs_reset_sync`` (two flops, both edges) and are used
   synchronously. In scan mode the synchronizer is bypassed.
