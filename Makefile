@@ -39,7 +39,7 @@ include tools/scan_shift.mk
 include tools/reset_check.mk
 include tools/eco2.mk
 
-.PHONY: signoff-2.0-tables macros-2.0 finder-2.0 release-2.0-pictures signoff-stream-rel14 signoff-stream-rel20 column-check release-2.0-view-check floorplan-compare-2.0 hold-profile-2.0 spare-plan-2.0 release-2.0-views release-views-2.0 release-2.0-signoff release-2.0-power-ss release-2.0-checks check-bad-floorplans check-strip-as-column signoff-2.0 release-1.5-view-check power-plan spare-plan-1.5 macros-1.5 finder-wire-delay finder-1.5 gate-picture rel15-src release-1.5-views release-views-1.5 release-1.5-checks signoff-1.5 release-1.5-signoff eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
+.PHONY: rel16-src release-1.6-views release-1.6-checks release-1.6-view-check release-views-1.6 release-1.6-signoff signoff-1.6 finder-1.6 macros-1.6 release-2.1-views release-2.1-power-ss release-2.1-checks release-2.1-pictures release-2.1-view-check release-views-2.1 release-2.1-signoff signoff-2.1 macros-2.1 finder-2.1 signoff-2.0-tables macros-2.0 finder-2.0 release-2.0-pictures signoff-stream-rel14 signoff-stream-rel20 column-check release-2.0-view-check floorplan-compare-2.0 hold-profile-2.0 spare-plan-2.0 release-2.0-views release-views-2.0 release-2.0-signoff release-2.0-power-ss release-2.0-checks check-bad-floorplans check-strip-as-column signoff-2.0 release-1.5-view-check power-plan spare-plan-1.5 macros-1.5 finder-wire-delay finder-1.5 gate-picture rel15-src release-1.5-views release-views-1.5 release-1.5-checks signoff-1.5 release-1.5-signoff eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
 all: route
 
@@ -1199,6 +1199,174 @@ signoff-2.0-tables:
 	$(MAKE) --no-print-directory macros-2.0
 	$(MAKE) --no-print-directory finder-2.0
 	$(MAKE) --no-print-directory rel20-release-2.0-view-check
+
+# ECO 4: SOURCES
+# ECO 4 applies after ECO 3's, to a copy of release 1.5's sources, documents and bench, and carries its own
+# bench test. The brick receiver ends a batch only on a word with eop and eob both set. A patch that no
+# longer applies exactly stops the build.
+REL16_SRC = build/rel16/src
+REL16_PATCHES = eco/eco4/rtl.patch eco/eco4/bench.patch
+REL16_RTL_FILES = $(sort $(addprefix $(REL16_SRC)/,$(RTL_FILES) $(REL15_NEW_RTL)))
+
+$(STAMPS)/rel16-src: $(STAMPS)/rel15-src $(REL16_PATCHES) FORCE
+	$(call stamp)
+
+$(REL16_SRC)/applied: $(STAMPS)/rel16-src $(REL15_SRC)/applied
+	rm -rf $(REL16_SRC)
+	mkdir -p $(REL16_SRC)
+	cp -r $(addprefix $(REL15_SRC)/,rtl tb model tests doc) $(REL16_SRC)/
+	for patch in $(REL16_PATCHES); do patch -p1 -s -F0 -N -d $(REL16_SRC) < $$patch; done
+	touch $@
+
+rel16-src: $(REL16_SRC)/applied
+	@:
+
+# RELEASE 1.6: LAYOUT
+# Release 1.6 is the 1.0 GHz part with ECO 4, laid out anew with release 1.5's settings, stages, spare plan and
+# hold round, in a build folder of its own. Any target of the flow runs for it as rel16-TARGET.
+REL16_BUILD = build/rel16
+REL16 = BUILD=$(REL16_BUILD) FLOW_CONFIG=flow/config_1_5.mk RTL_FILES="$(REL16_RTL_FILES)" \
+  SIGNOFF_CONFIG=signoff/$(DESIGN)_1_6.toml RELEASE_VIEW_DIR=views/1.6 \
+  GRADE_FLOORPLAN_FILES="flow/pin_place_1100.tcl views/1.4/vrs_sampler.lef" ECO_SCRIPT=flow/eco_1_5.tcl \
+  EXTRA_CTS_FILES="flow/cts_pre_1_5.tcl flow/cts_post_1_5.tcl $(REL15_SPARE_PLAN) $(SPARE_KINDS)"
+
+rel16-%: rel16-src
+	$(MAKE) --no-print-directory $* $(REL16)
+
+# RELEASE 2.1: LAYOUT
+# Release 2.1 is the column slot's part with ECO 4, laid out anew with release 2.0's settings, floorplan, pins,
+# spare plan, stages and hold round. Any target of the flow runs for it as rel21-TARGET.
+REL21_BUILD = build/rel21
+REL21 = BUILD=$(REL21_BUILD) FLOW_CONFIG=flow/config_2_0.mk RTL_FILES="$(REL16_RTL_FILES)" \
+  SIGNOFF_CONFIG=signoff/$(DESIGN)_2_1.toml RELEASE_VIEW_DIR=views/2.1 ECO_SCRIPT=flow/eco_1_5.tcl \
+  GRADE_FLOORPLAN_FILES="flow/regions_2_0.tcl flow/macro_place_2_0.tcl flow/pin_place_2_0.tcl" \
+  EXTRA_CTS_FILES="$(REL20_CTS_FILES) $(REL20_SPARE_PLAN) $(SPARE_KINDS)" FLOORPLAN_SLOT=column FLOORPLAN_ASPECT=2 \
+  VIEW_INPUT_DRIVERS=1
+
+rel21-%: rel16-src
+	$(MAKE) --no-print-directory $* $(REL21)
+
+# RELEASE 1.6: VIEWS, SIGN-OFF AND OWN CHECKS
+# Release 1.5's views, own checks and view check, in release 1.6's build folder. Sign-off holds the ports,
+# pins and outline to release 1.5's floorplan, and the abstract to release 1.5's committed LEF.
+REL15_FLOORPLAN_DEF = $(REL15_BUILD)/floorplan/$(DESIGN).def
+REL20_FLOORPLAN_DEF = $(REL20_BUILD)/floorplan/$(DESIGN).def
+
+release-1.6-views: release-1.5-views
+release-1.6-checks: release-1.5-checks
+release-1.6-view-check: release-1.5-view-check
+
+release-views-1.6: rel16-release-1.6-views
+	@mkdir -p views/1.6
+	cp $(addprefix $(REL16_BUILD)/eco-views/,$(RELEASE_VIEWS) $(DESIGN)_spares.tsv) views/1.6/
+
+release-1.6-signoff:
+	$(call release_signoff,$(ECO_RESULTS),$(REL15_ECO_VIEWS),$(RTL_FILES),$(SYNTH_DIR)/stages,$(BUILD),$(SIGNOFF_CONFIG),$(DESIGN)-1.6)
+
+signoff-1.6: rel16-src
+	$(MAKE) --no-print-directory spare-plan-1.5
+	$(MAKE) --no-print-directory $(REL15) $(REL15_FLOORPLAN_DEF)
+	$(MAKE) --no-print-directory rel16-release-1.6-views
+	$(MAKE) --no-print-directory rel16-release-1.6-signoff
+	$(MAKE) --no-print-directory rel16-release-1.6-checks
+	$(MAKE) --no-print-directory finder-1.6
+	$(MAKE) --no-print-directory macros-1.6
+	$(MAKE) --no-print-directory rel16-gate-picture
+	$(MAKE) --no-print-directory rel16-release-1.6-view-check
+
+# ECO 2's 30 delay cells at their endpoints' registers in release 1.6, as on release 1.5
+finder_def_rel16 = $(REL16_BUILD)/eco-results/6_final.def
+finder_spef_rel16 = build/signoff/$(DESIGN)-1.6/parasitics/SS.spef
+
+$(FINDER_DIR)/rel16_gates.tsv: $(FINDER_DIR)/paths_rel16_SS.tsv scripts/delay_targets.py
+	python3 scripts/delay_targets.py --endpoints $(FINDER_DIR)/delay_endpoints.txt --paths $< --def $(finder_def_rel16) \
+	  --delay-ps $(FINDER_DELAY_PS) --gates $@ --slack $(FINDER_DIR)/rel16_slack.tsv
+
+finder-1.6: $(FINDER_DIR)/rel16_gates.tsv
+	python3 scripts/spare_finder.py --spares views/1.6/$(DESIGN)_spares.tsv --gates $< --slack $(FINDER_DIR)/rel16_slack.tsv \
+	  --wire-ps-per-um $(FINDER_WIRE_PS_PER_UM) --setup-reserve-ps $(FINDER_SETUP_RESERVE_PS) \
+	  --out $(FINDER_DIR)/rel16_spares.tsv > $(FINDER_DIR)/rel16_finder.log 2>&1 \
+	  || grep -q '^spare_finder: FAIL: [0-9]* of 30 gates found no spare$$' $(FINDER_DIR)/rel16_finder.log
+	grep '^spare_finder:' $(FINDER_DIR)/rel16_finder.log
+
+# Each macro clock pin's lead and the worst setup and hold at each macro's pins, on release 1.6's extraction
+macro_def_rel16 = $(REL16_BUILD)/eco-results/6_final.def
+macro_spef_rel16 = build/signoff/$(DESIGN)-1.6/parasitics
+MACRO_TABLES_1_6 = $(foreach corner,SS TT FF,$(MACRO_DIR)/rel16/slack_$(corner).tsv $(MACRO_DIR)/rel16/clocks_$(corner).log)
+
+macros-1.6: $(MACRO_TABLES_1_6) scripts/macro_slack.py
+	python3 scripts/macro_slack.py --release 1.6 $(MACRO_DIR)/rel16 | tee $(MACRO_DIR)/macros_1_6.txt
+
+# RELEASE 2.1: VIEWS, SIGN-OFF AND OWN CHECKS
+# Release 2.0's views, power at SS, own checks, pictures and column view check, in release 2.1's build folder.
+# The spare plan is release 2.0's, built from release 2.0's placement. Sign-off holds the ports, pins and
+# outline to release 2.0's floorplan, and the abstract to release 2.0's committed LEF.
+release-2.1-views: release-2.0-views
+release-2.1-power-ss: release-2.0-power-ss
+release-2.1-checks: release-2.0-checks
+release-2.1-pictures: release-2.0-pictures
+release-2.1-view-check: release-2.0-view-check
+
+release-views-2.1: rel21-release-2.1-views
+	@mkdir -p views/2.1
+	cp $(addprefix $(REL21_BUILD)/eco-views/,$(RELEASE_VIEWS) $(DESIGN)_spares.tsv) views/2.1/
+
+release-2.1-signoff:
+	$(call release_signoff,$(ECO_RESULTS),$(REL15_ECO_VIEWS),$(RTL_FILES),$(SYNTH_DIR)/stages,$(BUILD),$(SIGNOFF_CONFIG),$(DESIGN)-2.1)
+
+signoff-2.1: rel16-src
+	$(MAKE) --no-print-directory $(REL20) $(REL20_FLOORPLAN_DEF)
+	$(MAKE) --no-print-directory rel21-release-2.1-views
+	$(MAKE) --no-print-directory rel21-release-2.1-signoff
+	$(MAKE) --no-print-directory rel21-release-2.1-power-ss
+	$(MAKE) --no-print-directory rel21-release-2.1-checks
+	$(MAKE) --no-print-directory rel21-release-2.1-pictures
+	$(MAKE) --no-print-directory macros-2.1
+	$(MAKE) --no-print-directory finder-2.1
+	$(MAKE) --no-print-directory rel21-release-2.1-view-check
+
+macro_def_rel21 = $(REL21_BUILD)/eco-results/6_final.def
+macro_spef_rel21 = build/signoff/$(DESIGN)-2.1/parasitics
+MACRO_TABLES_2_1 = $(foreach corner,SS TT FF,$(MACRO_DIR)/rel21/slack_$(corner).tsv $(MACRO_DIR)/rel21/clocks_$(corner).log)
+
+macros-2.1: $(MACRO_TABLES_2_1) scripts/macro_slack.py
+	python3 scripts/macro_slack.py --release 2.1 $(MACRO_DIR)/rel21 | tee $(MACRO_DIR)/macros_2_1.txt
+
+# The 30 least-margin hold endpoints at FF of release 2.1's final layout against its spares, as on release 2.0
+finder_def_rel21 = $(REL21_BUILD)/eco-results/6_final.def
+finder_spef_rel21 = build/signoff/$(DESIGN)-2.1/parasitics/SS.spef
+
+$(FINDER_DIR)/rel21_hold_%.tsv: $(finder_def_rel21) build/signoff/$(DESIGN)-2.1/parasitics/FF.spef scripts/hold_profile.tcl \
+  constraints/%.sdc
+	@mkdir -p $(@D)
+	PROFILE_DEF=$(finder_def_rel21) PROFILE_SPEF=build/signoff/$(DESIGN)-2.1/parasitics/FF.spef PROFILE_SDC=constraints/$*.sdc \
+	  PROFILE_MODE=$* PROFILE_CORNER=FF PROFILE_LIMIT=30 PROFILE_OUT=$@.tmp PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/hold_profile.tcl > $(@D)/rel21_hold_$*.log 2>&1 \
+	  || { tail -5 $(@D)/rel21_hold_$*.log; exit 1; }
+	@grep -q '^HOLD PROFILE END' $(@D)/rel21_hold_$*.log || { echo "$*: the profile did not finish"; exit 1; }
+	mv $@.tmp $@
+
+$(FINDER_DIR)/rel21_endpoints.txt: $(FINDER_DIR)/rel21_hold_func.tsv
+	awk -F'\t' 'NR > 1 && $$1 ~ /\/D$$/' $< | sort -t$$'\t' -k2,2g | awk 'NR <= 30' | cut -f1 > $@
+	@test "$$(wc -l < $@)" = 30 || { echo "fewer than 30 endpoints below 30 ps at FF in $<"; exit 1; }
+
+$(FINDER_DIR)/paths_rel21_SS.tsv: $(FINDER_DIR)/rel21_endpoints.txt scripts/spare_wire_delay.tcl constraints/func.sdc \
+  $(finder_def_rel21) $(finder_spef_rel21)
+	WIRE_DEF=$(finder_def_rel21) WIRE_SPEF=$(finder_spef_rel21) WIRE_SDC=constraints/func.sdc WIRE_CORNER=SS WIRE_PINS=$< \
+	  WIRE_OUT=$@.tmp PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -threads 1 -exit scripts/spare_wire_delay.tcl \
+	  > $(@D)/paths_rel21_SS.log 2>&1 || { tail -5 $(@D)/paths_rel21_SS.log; exit 1; }
+	mv $@.tmp $@
+
+$(FINDER_DIR)/rel21_gates.tsv: $(FINDER_DIR)/paths_rel21_SS.tsv scripts/delay_targets.py
+	python3 scripts/delay_targets.py --endpoints $(FINDER_DIR)/rel21_endpoints.txt --paths $< --def $(finder_def_rel21) \
+	  --delay-ps $(FINDER_DELAY_PS) --gates $@ --slack $(FINDER_DIR)/rel21_slack.tsv
+
+finder-2.1: $(FINDER_DIR)/rel21_gates.tsv
+	python3 scripts/spare_finder.py --spares views/2.1/$(DESIGN)_spares.tsv --gates $< --slack $(FINDER_DIR)/rel21_slack.tsv \
+	  --wire-ps-per-um $(FINDER_WIRE_PS_PER_UM) --setup-reserve-ps $(FINDER_SETUP_RESERVE_PS) \
+	  --out $(FINDER_DIR)/rel21_spares.tsv > $(FINDER_DIR)/rel21_finder.log 2>&1 \
+	  || grep -q '^spare_finder: FAIL: [0-9]* of 30 gates found no spare$$' $(FINDER_DIR)/rel21_finder.log
+	grep '^spare_finder:' $(FINDER_DIR)/rel21_finder.log
 
 # THE 1.1 GHZ GRADE
 # The grade lays out release 1.1's patched RTL again at 0.909 ns, in a build folder of its own, with its own
