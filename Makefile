@@ -39,7 +39,7 @@ include tools/scan_shift.mk
 include tools/reset_check.mk
 include tools/eco2.mk
 
-.PHONY: rel16-src release-1.6-views release-1.6-checks release-1.6-view-check release-views-1.6 release-1.6-signoff signoff-1.6 finder-1.6 macros-1.6 release-2.1-views release-2.1-power-ss release-2.1-checks release-2.1-pictures release-2.1-view-check release-views-2.1 release-2.1-signoff signoff-2.1 macros-2.1 finder-2.1 signoff-2.0-tables macros-2.0 finder-2.0 release-2.0-pictures signoff-stream-rel14 signoff-stream-rel20 column-check release-2.0-view-check floorplan-compare-2.0 hold-profile-2.0 spare-plan-2.0 release-2.0-views release-views-2.0 release-2.0-signoff release-2.0-power-ss release-2.0-checks check-bad-floorplans check-strip-as-column signoff-2.0 release-1.5-view-check power-plan spare-plan-1.5 macros-1.5 finder-wire-delay finder-1.5 gate-picture rel15-src release-1.5-views release-views-1.5 release-1.5-checks signoff-1.5 release-1.5-signoff eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
+.PHONY: rel16-src release-1.6-views release-1.6-checks release-1.6-view-check release-1.6-pictures release-views-1.6 release-1.6-signoff signoff-1.6 finder-1.6 macros-1.6 release-2.1-views release-2.1-power-ss release-2.1-checks release-2.1-pictures release-2.1-view-check release-views-2.1 release-2.1-signoff signoff-2.1 macros-2.1 finder-2.1 signoff-2.0-tables macros-2.0 finder-2.0 release-2.0-pictures signoff-stream-rel14 signoff-stream-rel20 column-check release-2.0-view-check floorplan-compare-2.0 hold-profile-2.0 spare-plan-2.0 release-2.0-views release-views-2.0 release-2.0-signoff release-2.0-power-ss release-2.0-checks check-bad-floorplans check-strip-as-column signoff-2.0 release-1.5-view-check power-plan spare-plan-1.5 macros-1.5 finder-wire-delay finder-1.5 gate-picture rel15-src release-1.5-views release-views-1.5 release-1.5-checks signoff-1.5 release-1.5-signoff eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
 all: route
 
@@ -1180,7 +1180,7 @@ release-2.0-power-ss:
 release-2.0-checks: release-2.0-views $(BUILD)/floorplan/$(DESIGN).def $(REL15_CONGESTION)
 	$(CHECK_PYTHON) scripts/check_spares.py --def $(ECO_RESULTS)/6_final.def --list $(REL15_SPARE_LIST) --plan $(REL20_SPARE_PLAN)
 	$(CHECK_PYTHON) scripts/check_floorplan.py --def $(ECO_RESULTS)/6_final.def --floorplan $(FLOORPLAN_DEF) \
-	  --settings flow/config.mk $(FLOW_CONFIG) --chains $(ECO_DIR)/scan_chains.json --spares $(REL15_SPARE_LIST) \
+	  --settings $(FLOW_SETTINGS) --chains $(ECO_DIR)/scan_chains.json --spares $(REL15_SPARE_LIST) \
 	  --slot $(FLOORPLAN_SLOT) --aspect $(FLOORPLAN_ASPECT)
 	@echo "congestion: $$(grep '^route_congestion:' $(REL15_CONGESTION))"
 	@echo "flow's global route at its own adjustment: $$(grep -A11 'Final congestion report' $(ORFS_DIR)/logs/asap7/$(DESIGN)/base/5_1_grt.log | grep '^Total')"
@@ -1234,12 +1234,14 @@ rel16-%: rel16-src
 	$(MAKE) --no-print-directory $* $(REL16)
 
 # RELEASE 2.1: LAYOUT
-# Release 2.1 is the column slot's part with ECO 4, laid out anew with release 2.0's settings, floorplan, pins,
-# spare plan, stages and hold round. Any target of the flow runs for it as rel21-TARGET.
+# Release 2.1 is the column slot's part with ECO 4, laid out anew with release 2.0's settings, floorplan, spare
+# plan, stages and hold round, and release 2.0's pins (flow/config_2_1.mk). Any target of the flow runs for it
+# as rel21-TARGET.
 REL21_BUILD = build/rel21
-REL21 = BUILD=$(REL21_BUILD) FLOW_CONFIG=flow/config_2_0.mk RTL_FILES="$(REL16_RTL_FILES)" \
+REL21 = BUILD=$(REL21_BUILD) FLOW_CONFIG=flow/config_2_1.mk RTL_FILES="$(REL16_RTL_FILES)" \
+  FLOW_SETTINGS="flow/config.mk flow/config_2_0.mk flow/config_2_1.mk" \
   SIGNOFF_CONFIG=signoff/$(DESIGN)_2_1.toml RELEASE_VIEW_DIR=views/2.1 ECO_SCRIPT=flow/eco_1_5.tcl \
-  GRADE_FLOORPLAN_FILES="flow/regions_2_0.tcl flow/macro_place_2_0.tcl flow/pin_place_2_0.tcl" \
+  GRADE_FLOORPLAN_FILES="flow/regions_2_0.tcl flow/macro_place_2_0.tcl flow/pin_place_1100.tcl views/2.0/vrs_sampler.lef" \
   EXTRA_CTS_FILES="$(REL20_CTS_FILES) $(REL20_SPARE_PLAN) $(SPARE_KINDS)" FLOORPLAN_SLOT=column FLOORPLAN_ASPECT=2 \
   VIEW_INPUT_DRIVERS=1
 
@@ -1247,14 +1249,15 @@ rel21-%: rel16-src
 	$(MAKE) --no-print-directory $* $(REL21)
 
 # RELEASE 1.6: VIEWS, SIGN-OFF AND OWN CHECKS
-# Release 1.5's views, own checks and view check, in release 1.6's build folder. Sign-off holds the ports,
-# pins and outline to release 1.5's floorplan, and the abstract to release 1.5's committed LEF.
-REL15_FLOORPLAN_DEF = $(REL15_BUILD)/floorplan/$(DESIGN).def
-REL20_FLOORPLAN_DEF = $(REL20_BUILD)/floorplan/$(DESIGN).def
+# Release 1.5's views, own checks and view check, and release 2.0's pictures, in release 1.6's build folder. Sign-off holds the ports,
+# pins and outline to release 1.5's placement, and the abstract to release 1.5's committed LEF. The placement
+# stands in for the floorplan, whose tie cell for the unstitched scan inputs shares its name with its net.
+REL15_PLACED_DEF = $(REL15_BUILD)/detailed/$(DESIGN).def
 
 release-1.6-views: release-1.5-views
 release-1.6-checks: release-1.5-checks
 release-1.6-view-check: release-1.5-view-check
+release-1.6-pictures: release-2.0-pictures
 
 release-views-1.6: rel16-release-1.6-views
 	@mkdir -p views/1.6
@@ -1265,13 +1268,13 @@ release-1.6-signoff:
 
 signoff-1.6: rel16-src
 	$(MAKE) --no-print-directory spare-plan-1.5
-	$(MAKE) --no-print-directory $(REL15) $(REL15_FLOORPLAN_DEF)
+	$(MAKE) --no-print-directory $(REL15) $(REL15_PLACED_DEF)
 	$(MAKE) --no-print-directory rel16-release-1.6-views
 	$(MAKE) --no-print-directory rel16-release-1.6-signoff
 	$(MAKE) --no-print-directory rel16-release-1.6-checks
 	$(MAKE) --no-print-directory finder-1.6
 	$(MAKE) --no-print-directory macros-1.6
-	$(MAKE) --no-print-directory rel16-gate-picture
+	$(MAKE) --no-print-directory rel16-release-1.6-pictures
 	$(MAKE) --no-print-directory rel16-release-1.6-view-check
 
 # ECO 2's 30 delay cells at their endpoints' registers in release 1.6, as on release 1.5
@@ -1300,7 +1303,7 @@ macros-1.6: $(MACRO_TABLES_1_6) scripts/macro_slack.py
 # RELEASE 2.1: VIEWS, SIGN-OFF AND OWN CHECKS
 # Release 2.0's views, power at SS, own checks, pictures and column view check, in release 2.1's build folder.
 # The spare plan is release 2.0's, built from release 2.0's placement. Sign-off holds the ports, pins and
-# outline to release 2.0's floorplan, and the abstract to release 2.0's committed LEF.
+# outline to release 2.0's placement, and the abstract to release 2.0's committed LEF.
 release-2.1-views: release-2.0-views
 release-2.1-power-ss: release-2.0-power-ss
 release-2.1-checks: release-2.0-checks
@@ -1315,7 +1318,7 @@ release-2.1-signoff:
 	$(call release_signoff,$(ECO_RESULTS),$(REL15_ECO_VIEWS),$(RTL_FILES),$(SYNTH_DIR)/stages,$(BUILD),$(SIGNOFF_CONFIG),$(DESIGN)-2.1)
 
 signoff-2.1: rel16-src
-	$(MAKE) --no-print-directory $(REL20) $(REL20_FLOORPLAN_DEF)
+	$(MAKE) --no-print-directory $(REL20) $(REL20_PLACED_DEF)
 	$(MAKE) --no-print-directory rel21-release-2.1-views
 	$(MAKE) --no-print-directory rel21-release-2.1-signoff
 	$(MAKE) --no-print-directory rel21-release-2.1-power-ss
@@ -1675,9 +1678,11 @@ $(ROUTED_DEF): $(RESULTS)/5_route.odb flow/export.tcl
 
 FLOORPLAN_SLOT ?= strip
 FLOORPLAN_ASPECT ?= 4.0
+# The settings files that the flow reads, base first, since the check does not follow include lines
+FLOW_SETTINGS ?= flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
 check-floorplan: $(DETAILED_DEF) $(FLOORPLAN_DEF)
 	$(CHECK_PYTHON) scripts/check_floorplan.py --def $(DETAILED_DEF) --floorplan $(FLOORPLAN_DEF) \
-	  --settings flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) --chains $(RESULTS)/3_scan_chains.json \
+	  --settings $(FLOW_SETTINGS) --chains $(RESULTS)/3_scan_chains.json \
 	  --slot $(FLOORPLAN_SLOT) --aspect $(FLOORPLAN_ASPECT)
 
 # Each bad copy of release 2.0's placement must fail the floorplan check at its own step.
@@ -1689,7 +1694,7 @@ check-bad-floorplans: $(DETAILED_DEF) $(FLOORPLAN_DEF)
 	  bus_order:"ray_data\[3\] follows ray_data\[4\] out of order on the west edge"; do \
 	  name=$${case%%:*}; log=$(BUILD)/ci/floorplan-cases/$$name.log; \
 	  if $(CHECK_PYTHON) scripts/check_floorplan.py --def $(BUILD)/ci/floorplan-cases/$$name.def --floorplan $(FLOORPLAN_DEF) \
-	    --settings flow/config.mk $(FLOW_CONFIG) --chains $(RESULTS)/3_scan_chains.json --slot column --aspect 2 > $$log 2>&1; then \
+	    --settings $(FLOW_SETTINGS) --chains $(RESULTS)/3_scan_chains.json --slot column --aspect 2 > $$log 2>&1; then \
 	    echo "check_floorplan passed the bad layout $$name"; exit 1; fi; \
 	  grep -q "^FAIL .*$${case#*:}" $$log || { echo "$$name failed for another reason:"; grep FAIL $$log; exit 1; }; \
 	  echo "$$name: $$(grep '^FAIL' $$log)"; done

@@ -20,9 +20,9 @@ corner = "$power_corner"
 
 # OUTLINE AND PINS
 # The chip takes release 2.1 in release 2.0's place, so the ports, their pins, their order and the outline are
-# release 2.0's floorplan's. Everything inside the outline is laid out anew.
+# release 2.0's placement's. Everything inside the outline is laid out anew.
 [frozen]
-start = "build/rel20/floorplan/vrs_sampler.def"
+start = "build/rel20/detailed/vrs_sampler.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 2.1 is a new layout of release 2.0's function with ECO 4 inside release 2.0's abstract"
 
@@ -91,11 +91,12 @@ build = "sed -i -e 's/^  logic read_clk;$/  logic read_clk;\\n  logic read_late;
 fails = "bench:run/test=workload"
 
 # A brick receiver that ends a batch on eob alone, as release 1.5's did, takes the stray eob words of the
-# brick_eob test as batch ends.
+# brick_eob case as batch ends. The bench's twelve runs are the most that sign-off takes, so the errors run
+# plays that case after its own.
 [[fault]]
 name = "brick_end_on_eob_alone"
 build = "sed -i -e 's/^  assign in_end = in_eob && in_eop;$/  assign in_end = in_eob;/' build/rel16/src/rtl/vrs_brick_rx.sv"
-fails = "bench:run/test=brick_eob"
+fails = "bench:run/test=errors"
 
 # MODES
 [[mode]]

@@ -86,8 +86,7 @@
       "+test=reset_fabric",
       "+test=reset_both",
       "+test=reset_access",
-      "+test=levels",
-      "+test=brick_eob"
+      "+test=levels"
     ],
     "timescale": "1ns/1ps"
   },
