@@ -39,7 +39,7 @@ include tools/scan_shift.mk
 include tools/reset_check.mk
 include tools/eco2.mk
 
-.PHONY: rel16-src release-1.6-views release-1.6-checks release-1.6-view-check release-1.6-pictures release-views-1.6 release-1.6-signoff signoff-1.6 finder-1.6 macros-1.6 release-2.1-views release-2.1-power-ss release-2.1-checks release-2.1-pictures release-2.1-view-check release-views-2.1 release-2.1-signoff signoff-2.1 macros-2.1 finder-2.1 signoff-2.0-tables macros-2.0 finder-2.0 release-2.0-pictures signoff-stream-rel14 signoff-stream-rel20 column-check release-2.0-view-check floorplan-compare-2.0 hold-profile-2.0 spare-plan-2.0 release-2.0-views release-views-2.0 release-2.0-signoff release-2.0-power-ss release-2.0-checks check-bad-floorplans check-strip-as-column signoff-2.0 release-1.5-view-check power-plan spare-plan-1.5 macros-1.5 finder-wire-delay finder-1.5 gate-picture rel15-src release-1.5-views release-views-1.5 release-1.5-checks signoff-1.5 release-1.5-signoff eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
+.PHONY: check-bad-eco-inputs rel16-src release-1.6-views release-1.6-checks release-1.6-view-check release-1.6-pictures release-views-1.6 release-1.6-signoff signoff-1.6 finder-1.6 macros-1.6 release-2.1-views release-2.1-power-ss release-2.1-checks release-2.1-pictures release-2.1-view-check release-views-2.1 release-2.1-signoff signoff-2.1 macros-2.1 finder-2.1 signoff-2.0-tables macros-2.0 finder-2.0 release-2.0-pictures signoff-stream-rel14 signoff-stream-rel20 column-check release-2.0-view-check floorplan-compare-2.0 hold-profile-2.0 spare-plan-2.0 release-2.0-views release-views-2.0 release-2.0-signoff release-2.0-power-ss release-2.0-checks check-bad-floorplans check-strip-as-column signoff-2.0 release-1.5-view-check power-plan spare-plan-1.5 macros-1.5 finder-wire-delay finder-1.5 gate-picture rel15-src release-1.5-views release-views-1.5 release-1.5-checks signoff-1.5 release-1.5-signoff eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
 all: route
 
@@ -1713,6 +1713,17 @@ check-bad-inputs:
 	if $(CHECK_PYTHON) scripts/report_vt_share.py --def tests/cases/checks/vt_share_high.def > $(BUILD)/ci/bad_vt_share.log 2>&1; then \
 	  echo "report_vt_share passed a bad input"; exit 1; fi
 	grep -q "above 32" $(BUILD)/ci/bad_vt_share.log
+	python3 scripts/power_plan.py tests/cases/power/good --netlist tests/cases/power/good.v --out $(BUILD)/ci/power-good \
+	  > $(BUILD)/ci/power_good.log
+	if python3 scripts/power_plan.py tests/cases/power/good --netlist tests/cases/power/good.v \
+	  --activity tests/cases/power/garbled_activity.tcl --out $(BUILD)/ci/power-garbled > $(BUILD)/ci/bad_power.log 2>&1; \
+	  then echo "power_plan passed a garbled activity file"; exit 1; fi
+	grep -q "garbled_activity.tcl:24: cannot read activity line" $(BUILD)/ci/bad_power.log
+
+# The checks of release 1.1's and release 1.4's ECO scripts must reject their bad inputs. They run with those
+# releases, outside CI.
+check-bad-eco-inputs:
+	@mkdir -p $(BUILD)/ci
 	python3 scripts/eco_plan.py --new tests/cases/checks/eco_plan_new.v --layout tests/cases/checks/eco_plan_layout.v \
 	  --liberty $(ECO1_LIBERTY) --prove n1 m2
 	if python3 scripts/eco_plan.py --new tests/cases/checks/eco_plan_new.v --layout tests/cases/checks/eco_plan_layout.v \
@@ -1728,32 +1739,26 @@ check-bad-inputs:
 	  --branches $(BUILD)/ci/eco2-cases/route_branches.txt --log $(BUILD)/ci/eco2-cases/route_bad_route.txt > $(BUILD)/ci/bad_route.log 2>&1; \
 	  then echo "route_violations passed a violation on a changed net"; exit 1; fi
 	grep -q "FAIL: 1 violations on changed nets" $(BUILD)/ci/bad_route.log
-	python3 scripts/power_plan.py tests/cases/power/good --netlist tests/cases/power/good.v --out $(BUILD)/ci/power-good \
-	  > $(BUILD)/ci/power_good.log
-	if python3 scripts/power_plan.py tests/cases/power/good --netlist tests/cases/power/good.v \
-	  --activity tests/cases/power/garbled_activity.tcl --out $(BUILD)/ci/power-garbled > $(BUILD)/ci/bad_power.log 2>&1; \
-	  then echo "power_plan passed a garbled activity file"; exit 1; fi
-	grep -q "garbled_activity.tcl:24: cannot read activity line" $(BUILD)/ci/bad_power.log
 
+# CI covers the parts that the chips take: releases 1.6 and 2.1, which share ECO 4's sources, and the 1.1 GHz
+# grade, which is release 1.1's function.
 ci:
 	python3 -m pytest -p no:cacheprovider -q model/test_model.py
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/ci/signoff-function
+	$(MAKE) --no-print-directory rel16-src
+	signoff run signoff/$(DESIGN)_1_6.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/ci/signoff-function
 	$(MAKE) --no-print-directory eco1-src
-	signoff run $(ECO1_SIGNOFF_CONFIG) --only design,bench,coverage -j $(NUM_CORES) --out $(BUILD)/ci/signoff-function-1.1
-	$(MAKE) --no-print-directory eco2-src
-	signoff run $(ECO2_SIGNOFF_CONFIG) --only design,bench,coverage -j $(NUM_CORES) --out $(BUILD)/ci/signoff-function-1.4
-	$(MAKE) --no-print-directory rel15-src
-	signoff run $(REL15_SIGNOFF_CONFIG) --only design,bench,coverage -j $(NUM_CORES) --out $(BUILD)/ci/signoff-function-1.5
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory check-floorplan
+	signoff run $(G1100_SIGNOFF_CONFIG) --only design,bench,coverage -j $(NUM_CORES) --out $(BUILD)/ci/signoff-function-1.2
+	$(MAKE) --no-print-directory rel16-ci-flow
+	$(MAKE) --no-print-directory rel16-check-floorplan
+	$(MAKE) --no-print-directory rel16-check-strip-as-column
+	$(MAKE) --no-print-directory rel21-ci-flow
+	$(MAKE) --no-print-directory rel21-check-floorplan
+	$(MAKE) --no-print-directory rel21-check-bad-floorplans
 	$(MAKE) --no-print-directory g1100-ci-flow
 	$(MAKE) --no-print-directory g1100-check-floorplan
-	$(MAKE) --no-print-directory rel20-check-floorplan
-	$(MAKE) --no-print-directory rel20-check-bad-floorplans
-	$(MAKE) --no-print-directory check-strip-as-column
 	$(MAKE) --no-print-directory check-bad-inputs
 	$(MAKE) --no-print-directory check-spare-inputs
-	$(MAKE) --no-print-directory reset-check RESET_CHECK_DIR=$(BUILD)/ci/reset-check
+	$(MAKE) --no-print-directory reset-check RTL_FILES="$(REL16_RTL_FILES)" RESET_CHECK_DIR=$(BUILD)/ci/reset-check
 
 # SIGN-OFF
 # Our own checks and sign-off, for a release: 1 its final layout, 2 its views, 3 its RTL, 4 its synthesis
@@ -1775,18 +1780,15 @@ endef
 ECO1_SIGNOFF_CONFIG = signoff/$(DESIGN)_1_1.toml
 ECO2_SIGNOFF_CONFIG = signoff/$(DESIGN)_1_4.toml
 
-# The releases, each from its own layout. Releases 1.0 and 1.1 and every release's sources come first, since
-# the rest build on them. Then two streams run side by side, 1.3 and 1.4 in one and 1.2 and 2.0 in the other,
-# in build folders of their own; release 1.5 and release 2.0's tables read 1.3 and 1.4's sign-off, so they
-# follow.
+# The parts that the chips take, each from its own layout in a build folder of its own: the 1.0 GHz part
+# (release 1.6) and the column slot's part (release 2.1) side by side, then the 1.1 GHz grade (release 1.2).
+# The tables that both parts read are written first. Releases 1.0, 1.1, 1.3, 1.4, 1.5 and 2.0, and the ECO
+# scripts that only they use, keep their targets below; this target builds them at commit faf18f8.
 signoff:
-	$(MAKE) --no-print-directory signoff-1.0
-	$(MAKE) --no-print-directory signoff-1.1
-	$(MAKE) --no-print-directory rel15-src
-	$(MAKE) --no-print-directory $(SPARE_BUILD)/patch_counts.tsv
-	$(MAKE) --no-print-directory -j2 signoff-stream-rel14 signoff-stream-rel20
-	$(MAKE) --no-print-directory signoff-1.5
-	$(MAKE) --no-print-directory signoff-2.0-tables
+	$(MAKE) --no-print-directory rel16-src
+	$(MAKE) --no-print-directory $(MACRO_DIR)/pins.txt $(FINDER_DIR)/delay_endpoints.txt
+	$(MAKE) --no-print-directory -j2 signoff-1.6 signoff-2.1
+	$(MAKE) --no-print-directory signoff-1.2
 
 signoff-stream-rel14:
 	$(MAKE) --no-print-directory signoff-1.3
