@@ -39,7 +39,7 @@ include tools/scan_shift.mk
 include tools/reset_check.mk
 include tools/eco2.mk
 
-.PHONY: check-bad-eco-inputs rel16-src release-1.6-views release-1.6-checks release-1.6-view-check release-1.6-pictures release-views-1.6 release-1.6-signoff signoff-1.6 finder-1.6 macros-1.6 release-2.1-views release-2.1-power-ss release-2.1-checks release-2.1-pictures release-2.1-view-check release-views-2.1 release-2.1-signoff signoff-2.1 macros-2.1 finder-2.1 signoff-2.0-tables macros-2.0 finder-2.0 release-2.0-pictures signoff-stream-rel14 signoff-stream-rel20 column-check release-2.0-view-check floorplan-compare-2.0 hold-profile-2.0 spare-plan-2.0 release-2.0-views release-views-2.0 release-2.0-signoff release-2.0-power-ss release-2.0-checks check-bad-floorplans check-strip-as-column signoff-2.0 release-1.5-view-check power-plan spare-plan-1.5 macros-1.5 finder-wire-delay finder-1.5 gate-picture rel15-src release-1.5-views release-views-1.5 release-1.5-checks signoff-1.5 release-1.5-signoff eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
+.PHONY: spare-plan-2.1 check-bad-eco-inputs rel16-src release-1.6-views release-1.6-checks release-1.6-view-check release-1.6-pictures release-1.6-power-ss release-views-1.6 release-1.6-signoff signoff-1.6 finder-1.6 macros-1.6 release-2.1-views release-2.1-power-ss release-2.1-checks release-2.1-pictures release-2.1-view-check release-views-2.1 release-2.1-signoff signoff-2.1 macros-2.1 finder-2.1 signoff-2.0-tables macros-2.0 finder-2.0 release-2.0-pictures signoff-stream-rel14 signoff-stream-rel20 column-check release-2.0-view-check floorplan-compare-2.0 hold-profile-2.0 spare-plan-2.0 release-2.0-views release-views-2.0 release-2.0-signoff release-2.0-power-ss release-2.0-checks check-bad-floorplans check-strip-as-column signoff-2.0 release-1.5-view-check power-plan spare-plan-1.5 macros-1.5 finder-wire-delay finder-1.5 gate-picture rel15-src release-1.5-views release-views-1.5 release-1.5-checks signoff-1.5 release-1.5-signoff eco2-picture eco2-src eco2-synth eco2-plan eco2 eco2-views release-views-1.4 signoff-1.4 eco2-spare-check eco2-wires eco2-floorplan eco2-masks eco2-congestion eco2-leaves eco2-slack eco2-arcs spare-leaves spares-picture spare-plan spares spares-views release-views-1.3 spare-check spare-finder spares-floorplan spares-congestion spares-view-check check-spare-inputs signoff-1.3 eco1-paths signoff-1.0 signoff-1.1 signoff-1.2 signoff-grade release-views eco1-src eco1-synth eco1-plan eco1 eco1-views release-views-1.1 all synth floorplan place cts route final eco views view-check closure-report hold-report pictures ci ci-flow check-floorplan check-bad-inputs signoff clean FORCE
 .DEFAULT_GOAL := all
 all: route
 
@@ -1055,6 +1055,7 @@ finder-2.0: $(FINDER_DIR)/rel20_gates.tsv
 REL20_BUILD = build/rel20
 REL20_SIGNOFF_CONFIG = signoff/$(DESIGN)_2_0.toml
 REL20_SPARE_PLAN = flow/spare_plan_2_0.tsv
+COLUMN_SPARE_PLAN ?= $(REL20_SPARE_PLAN)
 REL20_CTS_FILES = flow/cts_pre_1_5.tcl flow/cts_post_2_0.tcl flow/clock_trim.tcl
 REL20 = BUILD=$(REL20_BUILD) FLOW_CONFIG=flow/config_2_0.mk RTL_FILES="$(REL15_RTL_FILES)" \
   SIGNOFF_CONFIG=$(REL20_SIGNOFF_CONFIG) RELEASE_VIEW_DIR=views/2.0 ECO_SCRIPT=flow/eco_1_5.tcl \
@@ -1178,7 +1179,7 @@ release-2.0-power-ss:
 # The spare check against the plan, the floorplan and scan target check for the column slot, global route
 # from scratch, and the flow's own global-route overflow.
 release-2.0-checks: release-2.0-views $(BUILD)/floorplan/$(DESIGN).def $(REL15_CONGESTION)
-	$(CHECK_PYTHON) scripts/check_spares.py --def $(ECO_RESULTS)/6_final.def --list $(REL15_SPARE_LIST) --plan $(REL20_SPARE_PLAN)
+	$(CHECK_PYTHON) scripts/check_spares.py --def $(ECO_RESULTS)/6_final.def --list $(REL15_SPARE_LIST) --plan $(COLUMN_SPARE_PLAN)
 	$(CHECK_PYTHON) scripts/check_floorplan.py --def $(ECO_RESULTS)/6_final.def --floorplan $(FLOORPLAN_DEF) \
 	  --settings $(FLOW_SETTINGS) --chains $(ECO_DIR)/scan_chains.json --spares $(REL15_SPARE_LIST) \
 	  --slot $(FLOORPLAN_SLOT) --aspect $(FLOORPLAN_ASPECT)
@@ -1223,33 +1224,38 @@ rel16-src: $(REL16_SRC)/applied
 
 # RELEASE 1.6: LAYOUT
 # Release 1.6 is the 1.0 GHz part with ECO 4, laid out anew with release 1.5's settings, stages, spare plan and
-# hold round, in a build folder of its own. Any target of the flow runs for it as rel16-TARGET.
+# hold round, in a build folder of its own. Its timing views are written as release 2.0's: with release 1.5's,
+# the strip's read-back found two outputs' hold at SS 8.4 and 9.7 ps better in the views than in the block
+# (run 034). Any target of the flow runs for it as rel16-TARGET.
 REL16_BUILD = build/rel16
 REL16 = BUILD=$(REL16_BUILD) FLOW_CONFIG=flow/config_1_5.mk RTL_FILES="$(REL16_RTL_FILES)" \
   SIGNOFF_CONFIG=signoff/$(DESIGN)_1_6.toml RELEASE_VIEW_DIR=views/1.6 \
   GRADE_FLOORPLAN_FILES="flow/pin_place_1100.tcl views/1.4/vrs_sampler.lef" ECO_SCRIPT=flow/eco_1_5.tcl \
-  EXTRA_CTS_FILES="flow/cts_pre_1_5.tcl flow/cts_post_1_5.tcl $(REL15_SPARE_PLAN) $(SPARE_KINDS)"
+  EXTRA_CTS_FILES="flow/cts_pre_1_5.tcl flow/cts_post_1_5.tcl $(REL15_SPARE_PLAN) $(SPARE_KINDS)" VIEW_INPUT_DRIVERS=1
 
 rel16-%: rel16-src
 	$(MAKE) --no-print-directory $* $(REL16)
 
 # RELEASE 2.1: LAYOUT
-# Release 2.1 is the column slot's part with ECO 4, laid out anew with release 2.0's settings, floorplan, spare
-# plan, stages and hold round, and release 2.0's pins (flow/config_2_1.mk). Any target of the flow runs for it
-# as rel21-TARGET.
+# Release 2.1 is the column slot's part with ECO 4, laid out anew with release 2.0's settings, floorplan,
+# stages and hold round, release 2.0's pins and a spare plan of its own (flow/config_2_1.mk). Any target of the
+# flow runs for it as rel21-TARGET.
 REL21_BUILD = build/rel21
+REL21_SPARE_PLAN = flow/spare_plan_2_1.tsv
 REL21 = BUILD=$(REL21_BUILD) FLOW_CONFIG=flow/config_2_1.mk RTL_FILES="$(REL16_RTL_FILES)" \
   FLOW_SETTINGS="flow/config.mk flow/config_2_0.mk flow/config_2_1.mk" \
   SIGNOFF_CONFIG=signoff/$(DESIGN)_2_1.toml RELEASE_VIEW_DIR=views/2.1 ECO_SCRIPT=flow/eco_1_5.tcl \
   GRADE_FLOORPLAN_FILES="flow/regions_2_0.tcl flow/macro_place_2_0.tcl flow/pin_place_1100.tcl views/2.0/vrs_sampler.lef" \
-  EXTRA_CTS_FILES="$(REL20_CTS_FILES) $(REL20_SPARE_PLAN) $(SPARE_KINDS)" FLOORPLAN_SLOT=column FLOORPLAN_ASPECT=2 \
+  EXTRA_CTS_FILES="$(REL20_CTS_FILES) $(REL21_SPARE_PLAN) $(SPARE_KINDS)" COLUMN_SPARE_PLAN=$(REL21_SPARE_PLAN) \
+  FLOORPLAN_SLOT=column FLOORPLAN_ASPECT=2 \
   VIEW_INPUT_DRIVERS=1
 
 rel21-%: rel16-src
 	$(MAKE) --no-print-directory $* $(REL21)
 
 # RELEASE 1.6: VIEWS, SIGN-OFF AND OWN CHECKS
-# Release 1.5's views, own checks and view check, and release 2.0's pictures, in release 1.6's build folder. Sign-off holds the ports,
+# Release 1.5's views, own checks and view check, and release 2.0's power at SS and pictures, in release 1.6's
+# build folder. Sign-off holds the ports,
 # pins and outline to release 1.5's placement, and the abstract to release 1.5's committed LEF. The placement
 # stands in for the floorplan, whose tie cell for the unstitched scan inputs shares its name with its net.
 REL15_PLACED_DEF = $(REL15_BUILD)/detailed/$(DESIGN).def
@@ -1258,6 +1264,7 @@ release-1.6-views: release-1.5-views
 release-1.6-checks: release-1.5-checks
 release-1.6-view-check: release-1.5-view-check
 release-1.6-pictures: release-2.0-pictures
+release-1.6-power-ss: release-2.0-power-ss
 
 release-views-1.6: rel16-release-1.6-views
 	@mkdir -p views/1.6
@@ -1271,6 +1278,7 @@ signoff-1.6: rel16-src
 	$(MAKE) --no-print-directory $(REL15) $(REL15_PLACED_DEF)
 	$(MAKE) --no-print-directory rel16-release-1.6-views
 	$(MAKE) --no-print-directory rel16-release-1.6-signoff
+	$(MAKE) --no-print-directory rel16-release-1.6-power-ss
 	$(MAKE) --no-print-directory rel16-release-1.6-checks
 	$(MAKE) --no-print-directory finder-1.6
 	$(MAKE) --no-print-directory macros-1.6
@@ -1300,10 +1308,31 @@ MACRO_TABLES_1_6 = $(foreach corner,SS TT FF,$(MACRO_DIR)/rel16/slack_$(corner).
 macros-1.6: $(MACRO_TABLES_1_6) scripts/macro_slack.py
 	python3 scripts/macro_slack.py --release 1.6 $(MACRO_DIR)/rel16 | tee $(MACRO_DIR)/macros_1_6.txt
 
+# RELEASE 2.1: SPARE PLAN
+# Made as release 2.0's, from release 2.1's own placement and the committed hold profile of release 2.0's
+# trial. Release 2.0's plan left 32 cells of release 2.1's layout up to 31.9 um from the nearest BUF spare
+# (run 034). The spare set is sized to redo ECO 1, so the plan reads ECO 1's gates by kind, which release
+# 1.0's layout and ECO 1's plan give. The plan is committed; make spare-plan-2.1 builds it again and fails if
+# it differs.
+REL21_PLAN_DIR = $(REL21_BUILD)/plan
+REL21_PLACED_DEF = $(REL21_BUILD)/detailed/$(DESIGN).def
+
+$(REL21_PLAN_DIR)/spare_plan.tsv: $(REL21_PLACED_DEF) $(REL20_HOLD_PROFILES) $(SPARE_BUILD)/patch_counts.tsv $(SPARE_KINDS) \
+  $(SPARE_BASE) scripts/spare_plan.py
+	@mkdir -p $(@D)
+	$(CHECK_PYTHON) scripts/spare_plan.py --def $< $(REL20_SPARE_ARGS) --hold $(REL20_HOLD_PROFILES) \
+	  --source "release 2.1's placement and release 2.0's trial's hold profile" --generator "make spare-plan-2.1" \
+	  --out $@ | tee $(@D)/spare_plan.log
+
+spare-plan-2.1: rel16-src
+	$(MAKE) --no-print-directory $(REL21) $(REL21_PLACED_DEF)
+	$(MAKE) --no-print-directory $(REL21_PLAN_DIR)/spare_plan.tsv
+	cmp $(REL21_PLAN_DIR)/spare_plan.tsv $(REL21_SPARE_PLAN) && echo "spare-plan-2.1: $(REL21_SPARE_PLAN) is up to date"
+
 # RELEASE 2.1: VIEWS, SIGN-OFF AND OWN CHECKS
 # Release 2.0's views, power at SS, own checks, pictures and column view check, in release 2.1's build folder.
-# The spare plan is release 2.0's, built from release 2.0's placement. Sign-off holds the ports, pins and
-# outline to release 2.0's placement, and the abstract to release 2.0's committed LEF.
+# Sign-off holds the ports, pins and outline to release 2.0's placement, and the abstract to release 2.0's
+# committed LEF.
 release-2.1-views: release-2.0-views
 release-2.1-power-ss: release-2.0-power-ss
 release-2.1-checks: release-2.0-checks
@@ -1318,6 +1347,7 @@ release-2.1-signoff:
 	$(call release_signoff,$(ECO_RESULTS),$(REL15_ECO_VIEWS),$(RTL_FILES),$(SYNTH_DIR)/stages,$(BUILD),$(SIGNOFF_CONFIG),$(DESIGN)-2.1)
 
 signoff-2.1: rel16-src
+	$(MAKE) --no-print-directory spare-plan-2.1
 	$(MAKE) --no-print-directory $(REL20) $(REL20_PLACED_DEF)
 	$(MAKE) --no-print-directory rel21-release-2.1-views
 	$(MAKE) --no-print-directory rel21-release-2.1-signoff
@@ -1436,9 +1466,10 @@ $(VIEWS)/liberty.sdc: $(VIEWS)/func.sdc
 	grep -v '^set_driving_cell' $< | sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' > $@
 	@! grep -q reference_pin $@
 
-# With VIEW_INPUT_DRIVERS = 1 (release 2.0), the data inputs are timed behind the block's own driving cell,
-# whose delay then comes off their arcs, in place of a sharp edge at the pin, and the outputs' early derate
-# is taken against the arcs as written. Without it, the views are made as releases 1.0 to 1.5 made theirs.
+# With VIEW_INPUT_DRIVERS = 1 (releases 1.6, 2.0 and 2.1), the data inputs are timed behind the block's own
+# driving cell, whose delay then comes off their arcs, in place of a sharp edge at the pin, and the outputs'
+# early derate is taken against the arcs as written. Without it, the views are made as releases 1.0 to 1.5
+# made theirs.
 $(VIEWS)/drivers.sdc: $(VIEWS)/func.sdc
 	grep '^set_driving_cell .* \[all_inputs\]$$' $< | sed 's/\[all_inputs\]$$/$$::vrs_data_inputs/' > $@
 	@grep -q 'vrs_data_inputs' $@ || { echo "$<: no driving cell for the inputs"; rm $@; exit 1; }

@@ -8,3 +8,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config_2_0.mk
 # band from the netlist, and with ECO 4's netlist it moved 264 pins and the order of two.
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pin_place_1100.tcl
 export PIN_SOURCE_LEF = $(abspath $(FLOW_DIR)/../views/2.0/vrs_sampler.lef)
+
+# SPARES
+# Release 2.0's plan, made from release 2.0's placement, left cells of this layout beyond the 30 um reach, so
+# the release has a plan of its own from its own placement (make spare-plan-2.1).
+export SPARE_PLAN_FILE = $(abspath $(FLOW_DIR)/spare_plan_2_1.tsv)
