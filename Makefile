@@ -1750,15 +1750,15 @@ check-bad-inputs:
 	  --activity tests/cases/power/garbled_activity.tcl --out $(BUILD)/ci/power-garbled > $(BUILD)/ci/bad_power.log 2>&1; \
 	  then echo "power_plan passed a garbled activity file"; exit 1; fi
 	grep -q "garbled_activity.tcl:24: cannot read activity line" $(BUILD)/ci/bad_power.log
-
-# The checks of release 1.1's and release 1.4's ECO scripts must reject their bad inputs. They run with those
-# releases, outside CI.
-check-bad-eco-inputs:
-	@mkdir -p $(BUILD)/ci
 	python3 scripts/eco_plan.py --new tests/cases/checks/eco_plan_new.v --layout tests/cases/checks/eco_plan_layout.v \
 	  --liberty $(ECO1_LIBERTY) --prove n1 m2
 	if python3 scripts/eco_plan.py --new tests/cases/checks/eco_plan_new.v --layout tests/cases/checks/eco_plan_layout.v \
 	  --liberty $(ECO1_LIBERTY) --prove n1 m3; then echo "eco_plan proved unequal nets equal"; exit 1; fi
+
+# The checks of release 1.4's metal change must reject their bad inputs. They run with that release, outside
+# CI.
+check-bad-eco-inputs:
+	@mkdir -p $(BUILD)/ci
 	$(KLAYOUT_PYTHON) tests/cases/checks/make_eco2_cases.py $(BUILD)/ci/eco2-cases
 	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(BUILD)/ci/eco2-cases/mask_before.gds $(BUILD)/ci/eco2-cases/mask_after.gds --frozen M6 M7
 	if $(KLAYOUT_PYTHON) scripts/mask_diff.py $(BUILD)/ci/eco2-cases/mask_before.gds $(BUILD)/ci/eco2-cases/mask_after.gds \
@@ -1813,8 +1813,9 @@ ECO2_SIGNOFF_CONFIG = signoff/$(DESIGN)_1_4.toml
 
 # The parts that the chips take, each from its own layout in a build folder of its own: the 1.0 GHz part
 # (release 1.6) and the column slot's part (release 2.1) side by side, then the 1.1 GHz grade (release 1.2).
-# The tables that both parts read are written first. Releases 1.0, 1.1, 1.3, 1.4, 1.5 and 2.0, and the ECO
-# scripts that only they use, keep their targets below; this target builds them at commit faf18f8.
+# The tables that both parts read are written first. Release 2.1's spare plan counts ECO 1's gates, for which
+# its stream lays release 1.0 out to the router. Releases 1.0, 1.1, 1.3, 1.4, 1.5 and 2.0, and the ECO scripts
+# that only they use, keep their targets below; this target builds them at commit faf18f8.
 signoff:
 	$(MAKE) --no-print-directory rel16-src
 	$(MAKE) --no-print-directory $(MACRO_DIR)/pins.txt $(FINDER_DIR)/delay_endpoints.txt
