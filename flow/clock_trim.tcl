@@ -7,9 +7,14 @@
 # (at the largest, the buffer that drives it does), and the leaf that holds the earliest register the next
 # smaller one, as long as its registers' clock slew stays within CLOCK_TRIM_MAX_SLEW. Each step is timed
 # and kept only if it moves that leaf's end inwards and leaves the spread of the registers' late arrivals at
-# the slow corner no wider; a leaf whose every step is taken back is not tried again on that side. Only buffers of the register tree change, never the
-# macro gates' buffers or the gates, so the macro clock lead stays. The registers are those that sign-off
-# counts for its skew: clock pins of flops, not of clock gates or macros.
+# the slow corner no wider; a leaf whose every step is taken back is not tried again on that side. Only
+# buffers of the register tree change, never the macro gates' buffers or the gates, so the macro clock lead
+# stays. The registers are those that sign-off counts for its skew: clock pins of flops, not of clock gates
+# or macros.
+# A kept step leaves the largest register clock slew within CLOCK_TRIM_MAX_SLEW, or, where a spare flop
+# joined from far away already sets it above that, no larger than before. With the limit alone, release
+# 2.1's trim took back the step that brought the spread from 35.5 to 30.0 ps and the largest slew from 61.0
+# to 54.9 ps, and every other (run 034).
 
 proc vrs_trim_leaves {clock} {
   set leaves {}
@@ -124,7 +129,7 @@ proc vrs_clock_trim {clock} {
       } else {
         set inwards [expr {[tcl::mathfunc::min {*}$after] > [tcl::mathfunc::min {*}$before] + 0.1}]
       }
-      if {$inwards && $new_spread <= $spread + 0.05 && $new_slew <= $max_slew} {
+      if {$inwards && $new_spread <= $spread + 0.05 && $new_slew <= max($max_slew, $slew)} {
         puts [format "clock trim: %s %s -> %s keeps, %.1f (%s) to %.1f ps (%s), spread %.1f ps" $key $name \
           [regsub {_ASAP7.*} $to {}] $new_low $new_first $new_high $new_last $new_spread]
         set state $trial
