@@ -1811,16 +1811,16 @@ endef
 ECO1_SIGNOFF_CONFIG = signoff/$(DESIGN)_1_1.toml
 ECO2_SIGNOFF_CONFIG = signoff/$(DESIGN)_1_4.toml
 
-# The parts that the chips take, each from its own layout in a build folder of its own: the 1.0 GHz part
-# (release 1.6) and the column slot's part (release 2.1) side by side, then the 1.1 GHz grade (release 1.2).
+# The parts that the chips take, each from its own layout in a build folder of its own, side by side: the
+# 1.0 GHz part (release 1.6), the column slot's part (release 2.1) and the 1.1 GHz grade (release 1.2). A
+# sign-off run, sampled once a minute, held at most 12 GB, so three fit in the machine's 48.
 # The tables that both parts read are written first. Release 2.1's spare plan counts ECO 1's gates, for which
 # its stream lays release 1.0 out to the router. Releases 1.0, 1.1, 1.3, 1.4, 1.5 and 2.0, and the ECO scripts
 # that only they use, keep their targets below; this target builds them at commit faf18f8.
 signoff:
 	$(MAKE) --no-print-directory rel16-src
 	$(MAKE) --no-print-directory $(MACRO_DIR)/pins.txt $(FINDER_DIR)/delay_endpoints.txt
-	$(MAKE) --no-print-directory -j2 signoff-1.6 signoff-2.1
-	$(MAKE) --no-print-directory signoff-1.2
+	$(MAKE) --no-print-directory -j3 signoff-1.6 signoff-2.1 signoff-1.2
 
 signoff-stream-rel14:
 	$(MAKE) --no-print-directory signoff-1.3

@@ -89,6 +89,24 @@ vrs_sampler-1.5,setup_slack_ns,0.025543
 vrs_sampler-1.5,synth_cells,45140
 vrs_sampler-1.5,timed_endpoints,41322
 vrs_sampler-1.5,wire_length_um,326356
+vrs_sampler-1.6,bench_cycles,17411
+vrs_sampler-1.6,bench_lane_occupancy,0.9326
+vrs_sampler-1.6,bench_samples_per_cycle,1
+vrs_sampler-1.6,cell_area_um2,7870.85
+vrs_sampler-1.6,core_area_um2,20729.4
+vrs_sampler-1.6,die_area_um2,22296.4
+vrs_sampler-1.6,excepted_endpoints,2362
+vrs_sampler-1.6,exceptions,18
+vrs_sampler-1.6,hold_slack_ns,0.011407
+vrs_sampler-1.6,lane_occupancy,0.9326
+vrs_sampler-1.6,max_delays_ns,1
+vrs_sampler-1.6,multicycles,7
+vrs_sampler-1.6,period_ns,1
+vrs_sampler-1.6,power_mw,51.1617
+vrs_sampler-1.6,setup_slack_ns,0.030139
+vrs_sampler-1.6,synth_cells,44854
+vrs_sampler-1.6,timed_endpoints,41354
+vrs_sampler-1.6,wire_length_um,330810
 vrs_sampler-2.0,bench_cycles,17411
 vrs_sampler-2.0,bench_lane_occupancy,0.9326
 vrs_sampler-2.0,bench_samples_per_cycle,1
@@ -107,6 +125,24 @@ vrs_sampler-2.0,setup_slack_ns,0.023059
 vrs_sampler-2.0,synth_cells,45140
 vrs_sampler-2.0,timed_endpoints,41322
 vrs_sampler-2.0,wire_length_um,283481
+vrs_sampler-2.1,bench_cycles,17411
+vrs_sampler-2.1,bench_lane_occupancy,0.9326
+vrs_sampler-2.1,bench_samples_per_cycle,1
+vrs_sampler-2.1,cell_area_um2,7855.12
+vrs_sampler-2.1,core_area_um2,20832.5
+vrs_sampler-2.1,die_area_um2,22125.5
+vrs_sampler-2.1,excepted_endpoints,2362
+vrs_sampler-2.1,exceptions,18
+vrs_sampler-2.1,hold_slack_ns,0.01406
+vrs_sampler-2.1,lane_occupancy,0.9326
+vrs_sampler-2.1,max_delays_ns,1
+vrs_sampler-2.1,multicycles,7
+vrs_sampler-2.1,period_ns,1
+vrs_sampler-2.1,power_mw,51.1209
+vrs_sampler-2.1,setup_slack_ns,0.043211
+vrs_sampler-2.1,synth_cells,44854
+vrs_sampler-2.1,timed_endpoints,41354
+vrs_sampler-2.1,wire_length_um,280937
 vrs_sampler_1100,bench_cycles,17400
 vrs_sampler_1100,bench_lane_occupancy,0.9326
 vrs_sampler_1100,bench_samples_per_cycle,1
