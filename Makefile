@@ -1311,16 +1311,17 @@ macros-1.6: $(MACRO_TABLES_1_6) scripts/macro_slack.py
 # RELEASE 2.1: SPARE PLAN
 # Made as release 2.0's, from release 2.1's own placement and the committed hold profile of release 2.0's
 # trial. Release 2.0's plan left 32 cells of release 2.1's layout up to 31.9 um from the nearest BUF spare
-# (run 034). The spare set is sized to redo ECO 1, so the plan reads ECO 1's gates by kind, which release
-# 1.0's layout and ECO 1's plan give. The plan is committed; make spare-plan-2.1 builds it again and fails if
-# it differs.
+# (run 034). Each centre reaches 22 um of the placement, not 24, since the buffers that repair adds after
+# placement need the room: at 24 um a hold buffer on the south edge lay 31.7 um from the nearest DFF spare.
+# The spare set is sized to redo ECO 1, so the plan reads ECO 1's gates by kind, which release 1.0's layout
+# and ECO 1's plan give. The plan is committed; make spare-plan-2.1 builds it again and fails if it differs.
 REL21_PLAN_DIR = $(REL21_BUILD)/plan
 REL21_PLACED_DEF = $(REL21_BUILD)/detailed/$(DESIGN).def
 
 $(REL21_PLAN_DIR)/spare_plan.tsv: $(REL21_PLACED_DEF) $(REL20_HOLD_PROFILES) $(SPARE_BUILD)/patch_counts.tsv $(SPARE_KINDS) \
   $(SPARE_BASE) scripts/spare_plan.py
 	@mkdir -p $(@D)
-	$(CHECK_PYTHON) scripts/spare_plan.py --def $< $(REL20_SPARE_ARGS) --hold $(REL20_HOLD_PROFILES) \
+	$(CHECK_PYTHON) scripts/spare_plan.py --def $< $(REL20_SPARE_ARGS) --hold $(REL20_HOLD_PROFILES) --reach 22 \
 	  --source "release 2.1's placement and release 2.0's trial's hold profile" --generator "make spare-plan-2.1" \
 	  --out $@ | tee $(@D)/spare_plan.log
 
