@@ -10,8 +10,10 @@ covers the 1.1 GHz grade of release 1.1 (specification, The 1.1 GHz
 grade), a fifth (P) the spare cells of release 1.3, a sixth (E) the
 metal-only ECO of release 1.4 (interface, Flow control levels), and a
 seventh (L) the gated macro clocks of release 1.5 (specification, Macro
-clock gates), and an eighth (D) release 2.0, release 1.5's function laid
-out for the column slot (integration notes, Release 2.0). Each finding that held is listed with its failing case, its
+clock gates), an eighth (D) release 2.0, release 1.5's function laid
+out for the column slot (integration notes, Release 2.0), and a ninth (B)
+ECO 4, which releases 1.6 and 2.1 carry (integration notes, Releases 1.6
+and 2.1). Each finding that held is listed with its failing case, its
 severity, the fix now in the specification, and the testbench run or flow
 run that covers it. Testbench runs are named by their ``+test`` argument.
 
@@ -166,8 +168,8 @@ run that covers it. Testbench runs are named by their ``+test`` argument.
      - The chain limit is raised to 700 flops. Cutting 1,200 flops from the
        ray setup pipeline was set aside, since it changes the unit that
        sets the clock.
-     - floorplan and scan check in CI (``make check-floorplan``); scan shift
-       simulation of the routed netlist
+     - floorplan and scan check in CI (``make rel16-check-floorplan``); scan
+       shift simulation of the routed netlist
    * - C1
      - The pipeline is full and issuing when ``smp_ready`` falls for exactly
        six cycles. The output stalls in the grant and issue cycles of a new
@@ -252,8 +254,8 @@ run that covers it. Testbench runs are named by their ``+test`` argument.
        grade unreleased, and a single sign-off run over all releases would
        then fail the released ones too.
      - medium
-     - The grade has its own sign-off configuration and runs as the third
-       step of ``make signoff``; an open class stays in
+     - The grade has its own sign-off configuration and runs as a step of
+       its own in ``make signoff``; an open class stays in
        ``signoff/pending`` with its best figure, the grade gives SIGNOFF
        OPEN without the release bars, and 1.0 and 1.1 keep passing. No
        class stayed open, so this route was not taken.
@@ -498,7 +500,7 @@ run that covers it. Testbench runs are named by their ``+test`` argument.
      - medium
      - The floorplan check's column mode fails any macro that stands other
        than R0 or MY, and holds the mirrored pairs row by row.
-     - ``make rel20-check-bad-floorplans`` in CI: a register file turned
+     - ``make rel21-check-bad-floorplans`` in CI: a register file turned
        R180 fails at the macro orientation step
    * - D3
      - The column slot's die carries about a third of the strip's M9
@@ -536,4 +538,43 @@ run that covers it. Testbench runs are named by their ``+test`` argument.
        committed plan before the layout.
      - ``make spare-plan-2.0`` in ``make signoff-2.0`` (run 030, and run
        031 from a clean checkout)
-
+   * - B1
+     - A brick word with ``eob`` = 1 and ``eop`` = 0 (voxel word 433 of
+       brick 1) ended the brick in releases 1.0 to 1.5 and 2.0: the sample
+       batch-end word left early with that word's bits as brick tag and
+       flags, the rest of the brick was never written, and every later
+       batch paired with the wrong brick.
+     - high
+     - ECO 4 decodes the batch end as ``eop`` and ``eob`` together in the
+       input stage and carries such a word through the skid buffer as a
+       packet word that raises the framing flag.
+     - ``brick_eob`` (occupancy words 0 and 1, voxel words 0, 433 and
+       510, word 513 without ``eop``, after a correct and after an early
+       ``eop``); the fault ``brick_end_on_eob_alone`` fails it
+   * - B2
+     - With ECO 4's netlist, release 2.0's pin stage, which lets the
+       placer choose each pin within its band, moved 264 pins and the
+       order of two on the south edge (run 034).
+     - medium
+     - Release 2.1 takes every signal pin from release 2.0's abstract
+       (``flow/config_2_1.mk``).
+     - sign-off ``frozen`` against release 2.0's placement and ``rebuilt``
+       against ``views/2.0/vrs_sampler.lef``
+   * - B3
+     - Release 2.0's spare plan, made from release 2.0's placement, left 32
+       cells of release 2.1's layout up to 31.9 um from the nearest BUF
+       spare, beyond the 30 um reach.
+     - medium
+     - Release 2.1 has a plan of its own, made as release 2.0's from its
+       own placement (``make spare-plan-2.1``), whose centres reach 22 um
+       of the placement, so that the buffers that repair adds later stay
+       within reach (at 24 um one lay 31.7 um from the nearest DFF spare).
+     - the spare check in ``make signoff-2.1`` (run 034)
+   * - B4
+     - A spare flop joined from 72.7 um away set the largest register
+       clock slew at 61.0 ps before the trim, above its 45 ps limit, so the
+       trim took back every step and left a spread of 35.6 ps.
+     - medium
+     - A step is kept while the largest slew stays within the limit or no
+       larger than before.
+     - sign-off ``clock_skew_ns`` on release 2.1 (run 034)

@@ -4,7 +4,9 @@ Integration notes
 ``vrs_sampler`` is one flat ASAP7 block, placed sixteen times on the chip,
 once per render cluster. It lies in a strip between the ray scheduler and
 the brick cache to the north and the MLP engine to the south; a derivative
-chip places release 2.0 in a column slot instead (see Release 2.0). These notes
+chip places the sampler in a column slot instead (see Release 2.0). The
+chips take release 1.6 in the strip and release 2.1 in the column slot (see
+Releases 1.6 and 2.1). These notes
 give what the chip needs from the block and what the block needs from the
 chip. The ports, link formats and registers are in the interface note.
 
@@ -421,6 +423,69 @@ chip grid may take 0.85% at TT and 0.52% at SS, as in the strip.
 A chip in the column slot takes release 2.0's GDS, LEF, netlist, SPEF, SDCs
 and Liberty views, and balances its clock tree to the register mean at the
 ``clk`` and ``hclk`` pins as for the strip.
+
+Releases 1.6 and 2.1
+--------------------
+
+Releases 1.6 and 2.1 carry ECO 4, which changes one rule at the brick link.
+A word with ``eob`` = 1 and ``eop`` = 0 is a packet word that raises the
+framing flag (interface note, Brick link); releases 1.0 to 1.5 and 2.0 took
+it as the brick's batch-end word and paired every later batch with the
+wrong brick until a core reset. A brick cache that never sends such a word
+sees no change: the registers, the flags, the cycle count (17,411 on the
+workload) and every bit of the sample link are as before. Release 1.6 takes
+release 1.5's place in the strip and release 2.1 release 2.0's place in the
+column slot. Each is a new layout with its predecessor's flow and pins;
+release 2.1 has a spare plan of its own (run 034). The 1.1 GHz grade (release 1.2) keeps release 1.1's
+function and the old rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6 (release 1.5)
+     - Release 2.1 (release 2.0)
+   * - LEF abstract
+     - equal to release 1.5's byte for byte
+     - equal to release 2.0's byte for byte
+   * - power at the workload
+     - 51.16 mW at TT (51.22), 49.30 mW at SS (49.54)
+     - 51.54 mW at TT (51.68), 49.58 mW at SS (49.92)
+   * - static drop
+     - 1.21% at TT (1.20%), 1.48% at SS (1.47%)
+     - 1.08% at TT (1.08%), 1.33% at SS (1.33%)
+   * - setup at SS, hold at FF inside the block
+     - +30.1 ps (+25.5), +11.4 ps (+12.0)
+     - +31.1 ps (+23.1), +10.1 ps (+14.2)
+   * - ``clk`` insertion at SS, TT and FF (register mean)
+     - 313.7, 234.9 and 190.1 ps (293.1 at SS, 177.7 at FF)
+     - 305.8, 228.6 and 184.5 ps (288.8, 215.2 and 173.2)
+   * - ``hclk`` insertion at SS, TT and FF
+     - 52.8, 38.4 and 30.0 ps
+     - 68.3, 50.3 and 40.0 ps
+   * - register clock skew at SS (sign-off)
+     - 52.2 ps (45.7)
+     - 18.4 ps (20.5)
+   * - Liberty views, SPEF, SDCs, netlist, GDS
+     - new; the Liberty views are written as release 2.0's, with the data
+       inputs timed behind the block's own BUFx2 and an early derate for
+       the outputs that keeps every early output at or before the block's
+       own
+     - new, written as release 2.0's
+   * - scan chains
+     - 16, stitched for the new placement, ports as before
+     - 16, stitched for the new placement, ports as before
+   * - spare cells
+     - 807 spares and 807 tie cells in 38 clusters, all free, listed in
+       ``views/1.6/vrs_sampler_spares.tsv``
+     - 813 spares and a tie cell for each in 37 clusters, all free, listed
+       in ``views/2.1/vrs_sampler_spares.tsv``
+
+A chip built with release 1.5 or 2.0 takes release 1.6 or 2.1 by swapping
+the netlist, GDS, SPEF, SDCs and Liberty views. The abstract is the same,
+every mask changes, and the chip's clock tree is balanced again to the new
+insertion: at SS, release 1.6's ``clk`` arrives 20.6 ps later than release
+1.5's, and release 2.1's 17.0 ps later than release 2.0's.
 
 Views
 -----

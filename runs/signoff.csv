@@ -128,21 +128,21 @@ vrs_sampler-2.0,wire_length_um,283481
 vrs_sampler-2.1,bench_cycles,17411
 vrs_sampler-2.1,bench_lane_occupancy,0.9326
 vrs_sampler-2.1,bench_samples_per_cycle,1
-vrs_sampler-2.1,cell_area_um2,7855.12
+vrs_sampler-2.1,cell_area_um2,7905.14
 vrs_sampler-2.1,core_area_um2,20832.5
 vrs_sampler-2.1,die_area_um2,22125.5
 vrs_sampler-2.1,excepted_endpoints,2362
 vrs_sampler-2.1,exceptions,18
-vrs_sampler-2.1,hold_slack_ns,0.01406
+vrs_sampler-2.1,hold_slack_ns,0.010067
 vrs_sampler-2.1,lane_occupancy,0.9326
 vrs_sampler-2.1,max_delays_ns,1
 vrs_sampler-2.1,multicycles,7
 vrs_sampler-2.1,period_ns,1
-vrs_sampler-2.1,power_mw,51.1209
-vrs_sampler-2.1,setup_slack_ns,0.043211
+vrs_sampler-2.1,power_mw,51.5359
+vrs_sampler-2.1,setup_slack_ns,0.031143
 vrs_sampler-2.1,synth_cells,44854
 vrs_sampler-2.1,timed_endpoints,41354
-vrs_sampler-2.1,wire_length_um,280937
+vrs_sampler-2.1,wire_length_um,284595
 vrs_sampler_1100,bench_cycles,17400
 vrs_sampler_1100,bench_lane_occupancy,0.9326
 vrs_sampler_1100,bench_samples_per_cycle,1
