@@ -442,7 +442,7 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 48,955, 49,003, 51,423, 50,617, 50,617, 50,815, 51,943
      - 7,731, 7,734, 7,971, 7,865, 7,865, 7,871, 8,015
    * - 034
-     - releases 1.6 and 2.1 (the commit that adds this row)
+     - c3ed638, releases 1.6 and 2.1
      - 7
      - ECO 4 (the brick receiver's batch end) laid out for both parts: release 1.6 on release 1.5's flow, PASS; release 2.1 in four layouts (release 2.0's pin stage moved 264 pins; release 2.0's spare plan left 32 cells beyond 30 um; the trim took back every step above its slew limit; a hold buffer lay 31.7 um from the nearest DFF spare), PASS on the fourth with register skew 18.4 ps and the finder placing 30 of 30; views written as release 2.0's; make signoff and CI moved onto the current parts
      - +30.1 (1.6), +31.1 (2.1)
