@@ -452,3 +452,14 @@ are placed standard cells without taps and fill; area is standard-cell area.
      - 0
      - 50,414, 50,398
      - 7,871, 7,905
+   * - 035
+     - ce608d7, clean checkout, three current parts
+     - 7
+     - make signoff --release, every step in 111 min: PASS for 1.6, 2.1 and 1.2 with their own checks, tables and view checks; release 2.1's final DEF equal to run 034's, every view equal to views/1.6, views/2.1 and views/1.2; CI 27.4 min on ce608d7 beside it
+     - +30.1 (1.6), +31.1 (2.1), +22.7 (1.2)
+     - 0
+     - +11.4, +10.1, +11.4
+     - 0 from scratch (1.6, 2.1)
+     - 0
+     - 50,414, 50,398, 51,423
+     - 7,871, 7,905, 7,971
